@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+given only the requirements and the plan. Each finding below was fixed in
+the plan or in the specification, and each is covered by a test or a run.
+A second reading of the plan added the findings S1 to S3.
+
+The testbench runs are named by their plusargs (for example ``test=markers``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A frame-end beat with a stamp for a bin that the pass reads next can
+       be written after the pass has read and cleared the word. The drain
+       bound also left out the held and skid beats.
+     - The pass starts only when the end beat is fully granted and the
+       ingress, queues and pipelines up to the last write are empty. The
+       drain is bounded by 16 + ``QUEUE_DEPTH`` + 5 cycles.
+     - ``test=markers`` (end beat with stamps after an idle bus, end beat
+       with a full queue and skid); stamp-flow model.
+   * - R2
+     - high
+     - Two updates to the two bins of one word, three cycles apart: the
+       later one reads the word at the edge where the earlier one writes
+       it. A compare on the bin address misses the match.
+     - Whole 32-bit words are forwarded, compared on the 9-bit word
+       address, and written with the full mask.
+     - ``test=hazards``; bank-pipeline model with a corrupting same-edge
+       read; the testbench's SRAM model corrupts that read.
+   * - R3
+     - high
+     - With a large pulse count, a 12-bit absolute quotient rounds most
+       bins of a dim pixel to zero, and the center of mass is wrong.
+     - Normalized quotient (mantissa and exponent) and a 39-bit weight,
+       so every bin with counts keeps 12 significant bits.
+     - Reference model error sweep; ``test=arithmetic`` (low counts with
+       N near 2^24).
+   * - R4
+     - high
+     - Empty bins after the pulses run out meet the saturation test, N = 0
+       saturates every bin, a dark pixel divides by zero, and a result
+       below the zero offset wraps.
+     - H = 0 gives weight 0, saturation only for H > 0 on a signed
+       difference, S0 = 0 gives lifetime 0, clamp at 0.
+     - Reference model self-test; ``test=arithmetic``.
+   * - R5
+     - high
+     - A reset of one domain during a register read or a pass loses the
+       response or shifts the pixel words.
+     - Either reset clears the transaction state through its synchronized
+       copy, every accepted read gets one response, frames start with a
+       header, and a link reset drops the rest of a frame.
+     - ``test=reset_core``, ``test=reset_link``, ``test=reset_min``.
+   * - R6
+     - medium
+     - A second start inside a frame reloads the shadow settings, an end
+       outside a frame runs a pass, and both markers in one beat have no
+       order.
+     - Marker rules of the specification: errors are dropped and counted,
+       both markers are end then start, the start held until the pass ends.
+     - ``test=markers``; stamp-flow model.
+   * - R7
+     - medium
+     - At a queue depth of 4 the sustained rate is 5.6 updates a cycle,
+       under the floor of 6.0.
+     - Depth set between 7 and 16, free slots count the cycle's dequeue.
+     - Allocation model at every depth; ``test=workload`` figure
+       ``sustained_updates_per_cycle``.
+   * - R8
+     - medium
+     - A release loop that crosses the block twice in one cycle cannot
+       close at 115 MHz.
+     - Held beat, arbiters and occupancy copies sit together; only grants
+       cross, one way.
+     - Placed timing report of the crossbar paths; ``test=conflict_free``
+       figure ``conflict_free_updates_per_cycle``.
+   * - R9
+     - high
+     - Rotated SRAMs have horizontal Metal4 supply bars that horizontal
+       Metal5 straps meet only by chance.
+     - A macro grid of TopMetal1 straps across the bars with stacked vias,
+       one in the periphery band.
+     - Unconnected-supply check after the power grid; sign-off grid and ir
+       items.
+   * - R10
+     - medium
+     - An SRAM clock lead of 0.4 ns breaks the 0.6 ns skew limit, and SRAM
+       input hold needs delay on about 700 pins.
+     - SRAM clock pins balanced with the flops, lead at most 0.1 ns; hold
+       buffers budgeted.
+     - The project's skew and insertion script over every sink; hold at
+       slow and fast in sign-off.
+   * - R11
+     - medium
+     - Every buffer pin is on Metal1, so a trunk report of Metal4 and
+       Metal5 only can never be clean.
+     - A pin's via stack up to Metal4 is pin access; any other trunk wire
+       below Metal4, above Metal5 or under double width fails.
+     - Trunk report after clock tree synthesis and routing, seen to fail on
+       a trunk net routed on Metal3.
+   * - S1
+     - high
+     - A reset of one domain clears its FIFO pointer at once, and the
+       other side can see the pointer before it sees the reset, then
+       offers a stale word.
+     - Each side clears its pointer, request and acknowledge only while it
+       is blocked and sees the other side blocked. The minimum reset length
+       covers the sequence.
+     - ``test=reset_min``, ``test=reset_core``.
+   * - S2
+     - high
+     - A read aborted by a core reset has nowhere to get its error
+       response from, and the two-bit type has no code for it.
+     - The decoder keeps the outstanding read in link flops and sends the
+       error response itself. The error is a bit of the register response.
+     - ``test=reset_core``.
+   * - S3
+     - medium
+     - A frame start between two related register writes measures the
+       frame with a mixed set of settings.
+     - A COMMIT register. A frame start copies all settings together, and
+       only after a commit.
+     - ``test=config``.
