@@ -1,0 +1,161 @@
+# Project checks of the layout, the clock tree and the netlists
+
+CHECKS_DIR    ?= build/checks
+CHECK_LAYOUT  ?= build/flim_engine
+CHECK_THREADS ?= 2
+CHECK_PYTHON  ?= python3
+
+# Kit views
+CHECK_KIT       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAM      ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+CHECK_LEFS      ?= $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                   $(CHECK_KIT)/sg13g2_sram/lef/$(CHECK_SRAM).lef
+CHECK_CELL_SLOW ?= $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_CELL_FAST ?= $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CHECK_SRAM_SLOW ?= $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_SRAM_FAST ?= $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+CHECK_LEF_ARGS   = $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+# Layout databases and netlists
+CHECK_PLACED_DEF    ?= $(CHECK_LAYOUT)/place/flim_engine.def
+CHECK_CTS_DEF       ?= $(CHECK_LAYOUT)/cts/flim_engine.def
+CHECK_CTS_GUIDES    ?= $(CHECK_LAYOUT)/cts/flim_engine.guide
+CHECK_ROUTED_DEF    ?= $(CHECK_LAYOUT)/final/flim_engine.def
+CHECK_SYNTH_NETLIST ?= $(CHECK_LAYOUT)/synth/flim_engine.v
+CHECK_SYNTH_REPORT  ?= $(CHECK_LAYOUT)/synth/report.txt
+CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT)/final/flim_engine.v
+CHECK_SCAN_NETLIST  ?= $(CHECKS_DIR)/scan_flush/stitched.v
+CHECK_SPEF_DIR      ?= build/signoff/flim_engine/parasitics
+CHECK_SETTINGS      ?= flow/settings.mk
+CHECK_SDC           ?= constraints/func.sdc
+TRUNK_REPORT        ?= $(CHECK_LAYOUT)/reports/trunks.txt
+
+RTL_SOURCES  ?= $(wildcard rtl/*.sv)
+SIM_MODELS   ?= tb/models/$(CHECK_SRAM).sv tb/models/sg13g2_slgcp_1.sv
+
+.PHONY: checks check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck check-selftest
+
+checks: check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck
+
+# Placed layout against the floorplan and scan targets
+check-floorplan:
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) $(CHECK_LEF_ARGS) \
+	  --settings $(CHECK_SETTINGS) --synth-report $(CHECK_SYNTH_REPORT) --sram $(CHECK_SRAM)
+
+# Trunk layers on the routed layout, else on the tree's global route
+trunk-report:
+	@if [ -f $(CHECK_ROUTED_DEF) ]; then \
+	  set -x; $(CHECK_PYTHON) scripts/trunk_report.py --def $(CHECK_ROUTED_DEF) $(CHECK_LEF_ARGS) --report $(TRUNK_REPORT); \
+	elif [ -f $(CHECK_CTS_DEF) ]; then \
+	  set -x; $(CHECK_PYTHON) scripts/trunk_report.py --def $(CHECK_CTS_DEF) --guides $(CHECK_CTS_GUIDES) \
+	    $(CHECK_LEF_ARGS) --report $(TRUNK_REPORT); \
+	else \
+	  echo "trunk_report: FAIL neither $(CHECK_ROUTED_DEF) nor $(CHECK_CTS_DEF) exists"; exit 1; \
+	fi
+
+# Skew and insertion delay at both corners, one corner a session
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock
+	CLOCK_CORNER=slow SIGNOFF_ROLE=slow CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
+	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/slow.spef CLOCK_LIBS="$(CHECK_CELL_SLOW) $(CHECK_SRAM_SLOW)" \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/slow.log 2>&1; \
+	  slow=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/slow.log; \
+	CLOCK_CORNER=fast SIGNOFF_ROLE=fast CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
+	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/fast.spef CLOCK_LIBS="$(CHECK_CELL_FAST) $(CHECK_SRAM_FAST)" \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/fast.log 2>&1; \
+	  fast=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/fast.log; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+# Share of flops behind a clock gate in the synthesized netlist
+gating-share:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) scripts/gating_share.py --netlist $(CHECK_SYNTH_NETLIST) \
+	  --liberty $(CHECK_CELL_SLOW) --report $(CHECKS_DIR)/gating_share.txt
+
+# Scan shift through every chain of the stitched netlist
+SCAN_DIR ?= $(CHECKS_DIR)/scan_flush
+SCAN_THREADS ?= 4
+
+define scan_flush_run
+	@mkdir -p $(2)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $(CHECK_CELL_SLOW); write_verilog -noattr $(2)/cells.v" \
+	  > $(2)/cells.log 2>&1 || (cat $(2)/cells.log; echo "scan_flush: FAIL no cell models"; exit 1)
+	$(CHECK_PYTHON) scripts/scan_flush/chains.py --netlist $(1) --output $(2)/chains.svh
+	verilator --binary --timing -j $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_scan_flush \
+	  -I$(2) --Mdir $(2)/obj $(2)/cells.v $(SIM_MODELS) $(1) scripts/scan_flush/tb_scan_flush.sv \
+	  > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; echo "scan_flush: FAIL the simulation did not build"; exit 1)
+	$(2)/obj/Vtb_scan_flush > $(2)/run.log 2>&1; status=$$?; grep '^scan_flush' $(2)/run.log; \
+	  grep -q '^scan_flush: PASS' $(2)/run.log && test $$status -eq 0
+endef
+
+scan-flush: $(CHECK_SCAN_NETLIST)
+	$(call scan_flush_run,$(CHECK_SCAN_NETLIST),$(SCAN_DIR))
+
+# Write the stitched netlist from the placed layout
+$(CHECKS_DIR)/scan_flush/stitched.v: $(CHECK_PLACED_DEF)
+	@mkdir -p $(@D)
+	SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$< SCAN_NETLIST=$@ \
+	  openroad -no_init -exit scripts/scan_flush/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || (tail -20 $(@D)/write_netlist.log; echo "scan_flush: FAIL no stitched netlist"; exit 1)
+
+# Four-state reset run of the RTL
+XCHECK_DIR ?= $(CHECKS_DIR)/reset_xcheck
+XCHECK_SEED ?= 1
+
+define reset_xcheck_run
+	@mkdir -p $(2)
+	printf '%s\n' $(1) scripts/reset_xcheck/tb_reset_xcheck.sv > $(2)/files.f
+	$(SIM) sim -f $(2)/files.f --top tb_reset_xcheck --seed $(XCHECK_SEED) > $(2)/sim.log 2>&1; status=$$?; \
+	  grep 'reset_xcheck' $(2)/sim.log | head -20; \
+	  grep -q 'reset_xcheck: PASS' $(2)/sim.log && test $$status -eq 0
+endef
+
+reset-xcheck:
+	$(call reset_xcheck_run,$(RTL_SOURCES) $(SIM_MODELS),$(XCHECK_DIR))
+
+# Each check must fail on its bad input
+SELFTEST_DIR ?= $(CHECKS_DIR)/selftest
+
+define expect_failure
+	@echo "selftest: $(1)"
+	@if $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	  cat $(SELFTEST_DIR)/$(1).log; echo "selftest: FAIL $(1) passed a bad input"; exit 1; fi
+	@grep -q -- '$(3)' $(SELFTEST_DIR)/$(1).log || \
+	  (cat $(SELFTEST_DIR)/$(1).log; echo "selftest: FAIL $(1) failed, but not on '$(3)'"; exit 1)
+	@grep -- '$(3)' $(SELFTEST_DIR)/$(1).log | head -3
+endef
+
+check-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call expect_failure,check-floorplan,check-floorplan-case,FAIL keep-out cells)
+	$(call expect_failure,trunk-report,trunk-report-case,FAIL via on Metal3)
+	$(call expect_failure,clock-report,clock-report-case,core_clk skew)
+	$(call expect_failure,gating-share,gating-share-case,ungated count)
+	$(call expect_failure,scan-flush,scan-flush-case,scan_flush: FAIL)
+	$(call expect_failure,reset-xcheck,reset-xcheck-case,unknown control output)
+	@echo "selftest: PASS every check failed on its bad input"
+
+.PHONY: check-floorplan-case trunk-report-case clock-report-case gating-share-case scan-flush-case reset-xcheck-case
+
+check-floorplan-case:
+	$(CHECK_PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/bad.def $(CHECK_LEF_ARGS) \
+	  --settings tests/cases/floorplan/settings.mk --floorplan-record tests/cases/floorplan/plan.tcl
+
+trunk-report-case:
+	$(CHECK_PYTHON) scripts/trunk_report.py --def tests/cases/trunk/metal3.def $(CHECK_LEF_ARGS) \
+	  --report $(SELFTEST_DIR)/trunks.txt
+
+clock-report-case:
+	CLOCK_CORNER=slow CLOCK_TOP=skewed CLOCK_SRAM_PINS=0 CLOCK_NETLIST=tests/cases/clock/skewed.v \
+	  CLOCK_SDC=tests/cases/clock/skewed.sdc CLOCK_LIBS="$(CHECK_CELL_SLOW)" \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl
+
+gating-share-case:
+	$(CHECK_PYTHON) scripts/gating_share.py --netlist tests/cases/gating/ungated.v --top ungated \
+	  --liberty $(CHECK_CELL_SLOW)
+
+scan-flush-case:
+	$(call scan_flush_run,tests/cases/scan_flush/gate_closed.v,$(SELFTEST_DIR)/scan_flush)
+
+reset-xcheck-case:
+	$(call reset_xcheck_run,tests/cases/reset_xcheck/flim_engine.sv,$(SELFTEST_DIR)/reset_xcheck)

@@ -1,0 +1,124 @@
+# Core clock skew and insertion delay
+
+# Limits of the specification
+set skew_limit 0.6
+set insertion_limit 2.7
+set lead_limit 0.1
+
+set corner $::env(CLOCK_CORNER)
+set netlist $::env(CLOCK_NETLIST)
+set sdc $::env(CLOCK_SDC)
+set top flim_engine
+if {[info exists ::env(CLOCK_TOP)]} { set top $::env(CLOCK_TOP) }
+set spef ""
+if {[info exists ::env(CLOCK_SPEF)]} { set spef $::env(CLOCK_SPEF) }
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_pins 16
+if {[info exists ::env(CLOCK_SRAM_PINS)]} { set sram_pins $::env(CLOCK_SRAM_PINS) }
+
+proc fail {message} {
+    puts "clock_report: FAIL $message"
+    exit 1
+}
+
+# Read the corner's views, the netlist and the parasitics
+foreach lib $::env(CLOCK_LIBS) {
+    if {![file readable $lib]} { fail "no Liberty file $lib" }
+    read_liberty $lib
+}
+if {![file readable $netlist]} { fail "no netlist $netlist" }
+read_verilog $netlist
+link_design $top
+if {$spef ne "" && [file readable $spef]} {
+    puts "clock_report: $corner: parasitics from $spef"
+    read_spef $spef
+} else {
+    puts "clock_report: $corner: no parasitics, wires are not counted"
+}
+
+# Read the constraints with the tree in place
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 1 > /dev/null
+
+# Collect the clock arrival at each sink
+proc sink_arrivals {clock_name} {
+    global sram_masters
+    set flops {}
+    set srams {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set cell [get_property [$pin instance] ref_name]
+        if {$cell in $sram_masters} { continue }
+        dict set flops [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    if {$clock_name eq "core_clk"} {
+        foreach instance [get_cells *] {
+            if {[get_property $instance ref_name] ni $sram_masters} { continue }
+            foreach pin [get_pins -of_objects $instance] {
+                if {[get_property $pin lib_pin_name] in {A_CLK B_CLK}} {
+                    dict set srams [get_full_name $pin] [get_property $pin arrival_max_rise]
+                }
+            }
+        }
+    }
+    return [list $flops $srams]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set failures {}
+foreach clock_name {core_clk link_clk} {
+    lassign [sink_arrivals $clock_name] flops srams
+    if {[dict size $flops] == 0} { fail "$corner: no register sinks on $clock_name" }
+    set values [concat [dict values $flops] [dict values $srams]]
+    foreach value $values {
+        if {![string is double -strict $value]} { fail "$corner: a $clock_name sink has no arrival ($value)" }
+    }
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    set skew [expr {$latest - $earliest}]
+    puts [format "clock_report: %s: %s %d flop and %d SRAM clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
+              $corner $clock_name [dict size $flops] [dict size $srams] $earliest $latest $skew]
+    if {$clock_name ne "core_clk"} { continue }
+
+    # Name the extreme sinks
+    set named {}
+    foreach {pin value} [concat $flops $srams] {
+        foreach {label extreme} [list latest $latest earliest $earliest] {
+            if {$value == $extreme && $label ni $named} {
+                puts "clock_report: $corner: $label sink $pin $value"
+                lappend named $label
+            }
+        }
+    }
+    if {$skew > $skew_limit} { lappend failures [format "%s core_clk skew %.3f > %.1f ns" $corner $skew $skew_limit] }
+    if {$latest > $insertion_limit} {
+        lappend failures [format "%s core_clk insertion %.3f > %.1f ns" $corner $latest $insertion_limit]
+    }
+
+    # SRAM clock pins against the middle of the flops
+    if {[dict size $srams] != $sram_pins} {
+        lappend failures "$corner: [dict size $srams] SRAM clock pins, $sram_pins expected"
+    }
+    set middle [median [dict values $flops]]
+    set worst_lead -1e9
+    foreach {pin value} $srams {
+        set lead [expr {$middle - $value}]
+        if {$lead > $worst_lead} { set worst_lead $lead; set worst_pin $pin }
+    }
+    if {[dict size $srams]} {
+        puts [format "clock_report: %s: SRAM lead against the median flop (%.3f ns) at most %.3f ns (%s)" \
+                  $corner $middle $worst_lead $worst_pin]
+        if {$worst_lead > $lead_limit} {
+            lappend failures [format "%s SRAM lead %.3f > %.1f ns at %s" $corner $worst_lead $lead_limit $worst_pin]
+        }
+    }
+}
+
+if {[llength $failures]} { fail [join $failures "; "] }
+puts "clock_report: PASS $corner"
+exit 0
