@@ -26,6 +26,9 @@ module async_fifo (
   logic       link_block_in_core_n;
   logic       full;
   logic       write_fire;
+  logic       write_clear;
+  logic       write_step;
+  logic       write_clk;
 
   // Read side
   logic [4:0] read_bin;
@@ -35,6 +38,9 @@ module async_fifo (
   logic       core_block_in_link_n;
   logic       empty;
   logic       read_fire;
+  logic       read_clear;
+  logic       read_step;
+  logic       read_clk;
 
   // Storage
   logic [33:0] storage [DEPTH];
@@ -81,11 +87,21 @@ module async_fifo (
 
   // Clear the write pointer only while both sides are blocked. It has no
   // reset, so a reset of either domain cannot move it under the other side.
-  always_ff @(posedge core_clk) begin
-    if (!core_block_n && !link_block_in_core_n) begin
+  assign write_clear = ~core_block_n & ~link_block_in_core_n;
+  assign write_step  = write_clear | write_fire;
+
+  clock_gate u_write_gate (
+    .clk        (core_clk),
+    .enable     (write_step),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
       write_bin  <= 5'd0;
       write_gray <= 5'd0;
-    end else if (write_fire) begin
+    end else begin
       write_bin  <= write_bin_next;
       write_gray <= write_bin_next ^ (write_bin_next >> 1);
     end
@@ -121,11 +137,21 @@ module async_fifo (
   assign rd_data       = storage[read_bin[3:0]];
 
   // Clear the read pointer only while both sides are blocked
-  always_ff @(posedge link_clk) begin
-    if (!link_block_n && !core_block_in_link_n) begin
+  assign read_clear = ~link_block_n & ~core_block_in_link_n;
+  assign read_step  = read_clear | read_fire;
+
+  clock_gate u_read_gate (
+    .clk        (link_clk),
+    .enable     (read_step),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
       read_bin  <= 5'd0;
       read_gray <= 5'd0;
-    end else if (read_fire) begin
+    end else begin
       read_bin  <= read_bin_next;
       read_gray <= read_bin_next ^ (read_bin_next >> 1);
     end

@@ -13,12 +13,14 @@ module bank_crossbar #(
   input  logic [39:0]  beat_bin,
   output logic [31:0]  enq_valid,
   output logic [319:0] enq_entry,
-  output logic         crossbar_empty
+  output logic         crossbar_empty,
+  input  logic         scan_en
 );
 
   localparam int OCC_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   logic                 beat_load;
+  logic                 beat_clk;
   logic [9:0]           entry [8];
   logic [7:0]           pending [8];
   logic [7:0]           remaining [8];
@@ -33,11 +35,16 @@ module bank_crossbar #(
   assign beat_load = beat_valid & beat_ready;
 
   // Hold the row and bin of every lane
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        entry[lane] <= {beat_row[5*lane +: 5], beat_bin[5*lane +: 5]};
-      end
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (beat_load),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      entry[lane] <= {beat_row[5*lane +: 5], beat_bin[5*lane +: 5]};
     end
   end
 
@@ -58,7 +65,8 @@ module bank_crossbar #(
       .limit      (limit[bank]),
       .grant      (grant[bank]),
       .slot_select(slot_select[bank]),
-      .grant_count(grant_count[bank])
+      .grant_count(grant_count[bank]),
+      .scan_en    (scan_en)
     );
 
     assign remaining[bank]    = pending[bank] & ~grant[bank];

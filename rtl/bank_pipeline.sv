@@ -13,7 +13,8 @@ module bank_pipeline (
   input  logic [8:0]  eng_clr_addr,
   output logic        idle,
   output logic        clear_busy,
-  output logic        sat_event
+  output logic        sat_event,
+  input  logic        scan_en
 );
 
   // Address stage
@@ -58,6 +59,14 @@ module bank_pipeline (
   logic        clear_done;
   logic [8:0]  clear_count;
 
+  // Gated clocks
+  logic        read_clk;
+  logic        modify_clk;
+  logic        write_clk;
+  logic        hist1_clk;
+  logic        hist2_clk;
+  logic        clear_clk;
+
   assign clear_busy = ~clear_done;
 
   // Drive port A from the queue head, else from the engine
@@ -74,11 +83,16 @@ module bank_pipeline (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_a_enable) begin
-      read_addr <= port_a_addr;
-      read_half <= head_entry[0];
-    end
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (port_a_enable),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr <= port_a_addr;
+    read_half <= head_entry[0];
   end
 
   // Capture the read word in every cycle. An enable mux here would sit on
@@ -107,11 +121,16 @@ module bank_pipeline (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_stamp) begin
-      modify_addr <= read_addr;
-      modify_half <= read_half;
-    end
+  clock_gate u_modify_gate (
+    .clk        (clk),
+    .enable     (read_stamp),
+    .test_enable(scan_en),
+    .gated_clk  (modify_clk)
+  );
+
+  always_ff @(posedge modify_clk) begin
+    modify_addr <= read_addr;
+    modify_half <= read_half;
   end
 
   // Select the newest copy of the word
@@ -175,17 +194,24 @@ module bank_pipeline (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_load) begin
-      if (modify_valid) begin
-        write_addr <= modify_addr;
-      end else if (clear_busy) begin
-        write_addr <= clear_count;
-      end else begin
-        write_addr <= eng_clr_addr;
-      end
-      write_data <= modify_valid ? word_new : 32'h0000_0000;
+  // Gate the write stage with write_load, which comes from registers and the
+  // engine's clear, so that no enable multiplexer sits in the forwarding loop.
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_load),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (modify_valid) begin
+      write_addr <= modify_addr;
+    end else if (clear_busy) begin
+      write_addr <= clear_count;
+    end else begin
+      write_addr <= eng_clr_addr;
     end
+    write_data <= modify_valid ? word_new : 32'h0000_0000;
   end
 
   // Keep the two words written before the current write
@@ -197,22 +223,42 @@ module bank_pipeline (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_stamp) begin
-      hist1_addr <= write_addr;
-      hist1_data <= write_data;
-    end
-    if (hist1_valid) begin
-      hist2_data <= hist1_data;
-    end
+  clock_gate u_hist1_gate (
+    .clk        (clk),
+    .enable     (write_stamp),
+    .test_enable(scan_en),
+    .gated_clk  (hist1_clk)
+  );
+
+  clock_gate u_hist2_gate (
+    .clk        (clk),
+    .enable     (hist1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (hist2_clk)
+  );
+
+  always_ff @(posedge hist1_clk) begin
+    hist1_addr <= write_addr;
+    hist1_data <= write_data;
+  end
+
+  always_ff @(posedge hist2_clk) begin
+    hist2_data <= hist1_data;
   end
 
   // Count through every word once after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_clear_gate (
+    .clk        (clk),
+    .enable     (clear_busy),
+    .test_enable(scan_en),
+    .gated_clk  (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_done  <= 1'b0;
       clear_count <= 9'd0;
-    end else if (clear_busy) begin
+    end else begin
       clear_done  <= &clear_count;
       clear_count <= clear_count + 9'd1;
     end

@@ -11,7 +11,8 @@ module cdc_handshake (
   input  logic        core_rst_n,
   input  logic        core_block_n,
   output logic        req_valid,
-  output logic [24:0] req_data
+  output logic [24:0] req_data,
+  input  logic        scan_en
 );
 
   // Link side
@@ -20,6 +21,7 @@ module cdc_handshake (
   logic        core_block_in_link_n;
   logic        launch_accept;
   logic [24:0] payload;
+  logic        payload_clk;
 
   // Core side
   logic        acknowledge_toggle;
@@ -71,10 +73,15 @@ module cdc_handshake (
 
   // Hold the payload from launch to acknowledge. It has no reset, so a link
   // reset cannot change it while the core takes it.
-  always_ff @(posedge link_clk) begin
-    if (launch_accept) begin
-      payload <= req_payload;
-    end
+  clock_gate u_payload_gate (
+    .clk        (link_clk),
+    .enable     (launch_accept),
+    .test_enable(scan_en),
+    .gated_clk  (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    payload <= req_payload;
   end
 
   // Take a request, ignored while the core side is blocked

@@ -17,7 +17,8 @@ module cfg_decoder (
   output logic        link_out_valid,
   input  logic        link_out_ready,
   output logic [1:0]  link_out_type,
-  output logic [31:0] link_out_data
+  output logic [31:0] link_out_data,
+  input  logic        scan_en
 );
 
   typedef enum logic [1:0] {
@@ -45,6 +46,8 @@ module cfg_decoder (
   logic          ready_next;
   logic [7:0]    write_address;
   logic [7:0]    read_address;
+  logic          header_clk;
+  logic          read_clk;
 
   // Output register
   logic          out_valid;
@@ -119,10 +122,15 @@ module cfg_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_fire) begin
-      write_address <= link_cfg_data[7:0];
-    end
+  clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (header_fire),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    write_address <= link_cfg_data[7:0];
   end
 
   // Track the outstanding read. A read that is still waiting when the core
@@ -168,10 +176,17 @@ module cfg_decoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_launch),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_address <= 8'd0;
-    end else if (read_launch) begin
+    end else begin
       read_address <= link_cfg_data[7:0];
     end
   end
@@ -203,6 +218,8 @@ module cfg_decoder (
   logic load_error;
   logic load_fifo;
   logic flush;
+  logic out_load;
+  logic out_clk;
 
   assign load_error    = read_state == READ_ABORTED;
   assign fifo_rd_ready = (~out_valid | link_out_ready) & ~load_error;
@@ -223,14 +240,23 @@ module cfg_decoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign out_load = load_error | load_fifo;
+
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_type <= 2'd0;
       out_data <= 32'd0;
     end else if (load_error) begin
       out_type <= TYPE_RESPONSE;
       out_data <= {read_address, 6'd0, 1'b0, 1'b1, 16'd0};
-    end else if (load_fifo) begin
+    end else begin
       out_type <= fifo_rd_data[33:32];
       out_data <= fifo_rd_data[31:0];
     end

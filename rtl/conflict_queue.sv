@@ -9,7 +9,8 @@ module conflict_queue #(
   input  logic [39:0] enq_entry,
   output logic        head_valid,
   output logic [9:0]  head_entry,
-  output logic        empty
+  output logic        empty,
+  input  logic        scan_en
 );
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 5);
@@ -48,15 +49,12 @@ module conflict_queue #(
 
   assign count_next = base + write_count;
 
-  // Shift toward the head and write the new slots
+  // Shift toward the head and write the new slots. The last entry only
+  // takes writes, so its default is a don't-care and not its own value.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (dequeue && i < DEPTH - 1) begin
-        entry_next[i] = entry[(i < DEPTH - 1) ? i + 1 : i];
-      end else begin
-        entry_next[i] = entry[i];
-      end
-      entry_load[i] = dequeue;
+      entry_next[i] = (i < DEPTH - 1) ? entry[(i < DEPTH - 1) ? i + 1 : i] : enq_entry[30 +: 10];
+      entry_load[i] = dequeue && i < DEPTH - 1;
       for (int slot = 0; slot < 4; slot++) begin
         if (enq_valid[slot] && base + COUNT_WIDTH'(slot) == COUNT_WIDTH'(i)) begin
           entry_next[i] = enq_entry[10*slot +: 10];
@@ -66,12 +64,23 @@ module conflict_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_load[i]) begin
-        entry[i] <= entry_next[i];
-      end
+  // Store each entry behind a clock gate of its own
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic       entry_clk;
+    logic [9:0] entry_q;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= entry_next[i];
     end
+
+    assign entry[i] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -164,7 +164,8 @@ module flim_engine #(
     .start_held        (start_held),
     .discard_count     (discard_count),
     .marker_error_count(marker_error_count),
-    .status_clear      (status_clear)
+    .status_clear      (status_clear),
+    .scan_en           (scan_en)
   );
 
   bank_crossbar #(
@@ -180,7 +181,8 @@ module flim_engine #(
     .beat_bin       (beat_bin),
     .enq_valid      (enq_valid),
     .enq_entry      (enq_entry),
-    .crossbar_empty (crossbar_empty)
+    .crossbar_empty (crossbar_empty),
+    .scan_en        (scan_en)
   );
 
   // Banks
@@ -194,7 +196,8 @@ module flim_engine #(
       .enq_entry (enq_entry[40*bank +: 40]),
       .head_valid(head_valid[bank]),
       .head_entry(head_entry[10*bank +: 10]),
-      .empty     (queue_empty[bank])
+      .empty     (queue_empty[bank]),
+      .scan_en   (scan_en)
     );
 
     bank_pipeline u_pipeline (
@@ -210,7 +213,8 @@ module flim_engine #(
       .eng_clr_addr(eng_clr_addr),
       .idle        (bank_idle[bank]),
       .clear_busy  (bank_clear_busy[bank]),
-      .sat_event   (sat_events[bank])
+      .sat_event   (sat_events[bank]),
+      .scan_en     (scan_en)
     );
   end
 
@@ -242,7 +246,8 @@ module flim_engine #(
     .word_type         (eng_word_type),
     .word_data         (eng_word_data),
     .link_blocked      (~core_block_n),
-    .frame_count       (frame_count)
+    .frame_count       (frame_count),
+    .scan_en           (scan_en)
   );
 
   reg_file u_reg_file (
@@ -267,7 +272,8 @@ module flim_engine #(
     .eng_word_data     (eng_word_data),
     .fifo_wr_valid     (fifo_wr_valid),
     .fifo_wr_ready     (fifo_wr_ready),
-    .fifo_wr_data      (fifo_wr_data)
+    .fifo_wr_data      (fifo_wr_data),
+    .scan_en           (scan_en)
   );
 
   cdc_handshake u_handshake (
@@ -281,7 +287,8 @@ module flim_engine #(
     .core_rst_n      (core_rst_sync_n),
     .core_block_n    (core_block_n),
     .req_valid       (req_valid),
-    .req_data        (req_data)
+    .req_data        (req_data),
+    .scan_en         (scan_en)
   );
 
   async_fifo u_fifo (
@@ -317,7 +324,8 @@ module flim_engine #(
     .link_out_valid(link_out_valid),
     .link_out_ready(link_out_ready),
     .link_out_type (link_out_type),
-    .link_out_data (link_out_data)
+    .link_out_data (link_out_data),
+    .scan_en       (scan_en)
   );
 
   // Scan chains are stitched after placement

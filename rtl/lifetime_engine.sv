@@ -25,7 +25,8 @@ module lifetime_engine (
   output logic [1:0]   word_type,
   output logic [31:0]  word_data,
   input  logic         link_blocked,
-  output logic [15:0]  frame_count
+  output logic [15:0]  frame_count,
+  input  logic         scan_en
 );
 
   // Output queue depth. A pixel is only started while the queue has a free
@@ -72,6 +73,7 @@ module lifetime_engine (
   logic        result_push;
   logic        status_push;
   logic [2:0]  out_count_q;
+  logic        frame_clk;
 
   assign start    = pass_request && drain_done && !busy_q;
   assign dropping = frame_drop_q || link_blocked;
@@ -79,11 +81,10 @@ module lifetime_engine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q        <= 1'b0;
-      clear_q       <= 1'b0;
-      done_q        <= 1'b0;
-      frame_count_q <= 16'd0;
-      frame_drop_q  <= 1'b0;
+      busy_q       <= 1'b0;
+      clear_q      <= 1'b0;
+      done_q       <= 1'b0;
+      frame_drop_q <= 1'b0;
     end else begin
       clear_q <= start;
       done_q  <= finish;
@@ -92,14 +93,26 @@ module lifetime_engine (
       end else if (done_q) begin
         busy_q <= 1'b0;
       end
-      if (finish) begin
-        frame_count_q <= frame_count_q + 16'd1;
-      end
       if (start) begin
         frame_drop_q <= link_blocked;
       end else if (busy_q && link_blocked) begin
         frame_drop_q <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (finish),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count_q <= 16'd0;
+    end else begin
+      frame_count_q <= frame_count_q + 16'd1;
     end
   end
 
@@ -139,14 +152,20 @@ module lifetime_engine (
   logic [7:0]  snap_saturations_q;
   logic [3:0]  snap_marker_errors_q;
   logic        snap_start_held_q;
+  logic        snap_clk;
 
-  always_ff @(posedge clk) begin
-    if (clear_q) begin
-      snap_discards_q      <= discard_count;
-      snap_saturations_q   <= sat_count_q;
-      snap_marker_errors_q <= marker_error_count;
-      snap_start_held_q    <= start_held;
-    end
+  clock_gate u_snap_gate (
+    .clk        (clk),
+    .enable     (clear_q),
+    .test_enable(scan_en),
+    .gated_clk  (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_discards_q      <= discard_count;
+    snap_saturations_q   <= sat_count_q;
+    snap_marker_errors_q <= marker_error_count;
+    snap_start_held_q    <= start_held;
   end
 
   // Walk and read issue
@@ -165,6 +184,11 @@ module lifetime_engine (
   logic [2:0] read_bank_q;
   logic       read_first_q;
   logic       read_last_q;
+  logic       walk_step;
+  logic       walk_clk;
+  logic       pixel_step;
+  logic       pixel_clk;
+  logic       issue_clk;
 
   assign credit      = ({1'b0, out_count_q} + {1'b0, inflight_q}) < 4'(OUT_DEPTH);
   assign pixel_start = walking_q && !phase_q && (word_index_q == 4'd0) && credit;
@@ -174,47 +198,91 @@ module lifetime_engine (
     if (!rst_n) begin
       walking_q    <= 1'b0;
       phase_q      <= 1'b0;
-      pixel_q      <= 8'd0;
-      word_index_q <= 4'd0;
       inflight_q   <= 3'd0;
       read_en_q    <= 8'd0;
-      read_addr_q  <= 9'd0;
       read_valid_q <= 1'b0;
     end else begin
       inflight_q <= inflight_q + {2'd0, pixel_start} - {2'd0, result_push};
       if (start) begin
-        walking_q    <= 1'b1;
-        phase_q      <= 1'b0;
-        pixel_q      <= 8'd0;
-        word_index_q <= 4'd0;
+        walking_q <= 1'b1;
+        phase_q   <= 1'b0;
       end else if (issue) begin
-        phase_q      <= 1'b1;
-        word_index_q <= word_index_q + 4'd1;
-        if (word_index_q == 4'd15) begin
-          pixel_q <= pixel_q + 8'd1;
-          if (pixel_q == 8'd255) begin
-            walking_q <= 1'b0;
-          end
+        phase_q <= 1'b1;
+        if (word_index_q == 4'd15 && pixel_q == 8'd255) begin
+          walking_q <= 1'b0;
         end
       end else begin
         phase_q <= 1'b0;
       end
       read_valid_q <= issue;
       if (issue) begin
-        read_en_q   <= 8'd1 << pixel_q[2:0];
-        read_addr_q <= {pixel_q[7:3], word_index_q};
+        read_en_q <= 8'd1 << pixel_q[2:0];
       end else begin
-        read_en_q   <= 8'd0;
+        read_en_q <= 8'd0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_bank_q  <= pixel_q[2:0];
-      read_first_q <= (word_index_q == 4'd0);
-      read_last_q  <= (word_index_q == 4'd15);
+  // Step the walk position at the start and at each issue
+  assign walk_step = start | issue;
+
+  clock_gate u_walk_gate (
+    .clk        (clk),
+    .enable     (walk_step),
+    .test_enable(scan_en),
+    .gated_clk  (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index_q <= 4'd0;
+    end else if (start) begin
+      word_index_q <= 4'd0;
+    end else begin
+      word_index_q <= word_index_q + 4'd1;
     end
+  end
+
+  // Step the pixel at the start and after its last word
+  assign pixel_step = start | (issue & (word_index_q == 4'd15));
+
+  clock_gate u_pixel_gate (
+    .clk        (clk),
+    .enable     (pixel_step),
+    .test_enable(scan_en),
+    .gated_clk  (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_q <= 8'd0;
+    end else if (start) begin
+      pixel_q <= 8'd0;
+    end else begin
+      pixel_q <= pixel_q + 8'd1;
+    end
+  end
+
+  // Register the read of each issue
+  clock_gate u_issue_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr_q <= 9'd0;
+    end else begin
+      read_addr_q <= {pixel_q[7:3], word_index_q};
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    read_bank_q  <= pixel_q[2:0];
+    read_first_q <= (word_index_q == 4'd0);
+    read_last_q  <= (word_index_q == 4'd15);
   end
 
   // The clear goes out with the read, so the bank writes zero one cycle
@@ -239,6 +307,9 @@ module lifetime_engine (
   logic        hold_last_q;
   logic        even_valid_q;
   logic        odd_valid_q;
+  logic        pending_clk;
+  logic        return_clk;
+  logic        hold_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,22 +325,45 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Follow each read with its bank and position, clocked only behind a read
+  clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (read_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  clock_gate u_return_gate (
+    .clk        (clk),
+    .enable     (pending_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (return_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_bank_q  <= read_bank_q;
     pending_first_q <= read_first_q;
     pending_last_q  <= read_last_q;
-    return_bank_q   <= pending_bank_q;
-    return_first_q  <= pending_first_q;
-    return_last_q   <= pending_last_q;
+  end
+
+  always_ff @(posedge return_clk) begin
+    return_bank_q  <= pending_bank_q;
+    return_first_q <= pending_first_q;
+    return_last_q  <= pending_last_q;
   end
 
   // Take the word in the cycle it is on the read bus, two after its read
-  always_ff @(posedge clk) begin
-    if (return_valid_q) begin
-      hold_word_q  <= eng_rd_data[32*return_bank_q +: 32];
-      hold_first_q <= return_first_q;
-      hold_last_q  <= return_last_q;
-    end
+  clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (return_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word_q  <= eng_rd_data[32*return_bank_q +: 32];
+    hold_first_q <= return_first_q;
+    hold_last_q  <= return_last_q;
   end
 
   // Running count and count
@@ -283,6 +377,8 @@ module lifetime_engine (
   logic [20:0] running_q;
   logic [15:0] count_a_q;
   logic        count_flag_q;
+  logic        bin_clk;
+  logic        count_a_clk;
 
   assign bin_valid    = even_valid_q || odd_valid_q;
   assign bin_count    = odd_valid_q ? hold_word_q[31:16] : hold_word_q[15:0];
@@ -291,13 +387,26 @@ module lifetime_engine (
   assign running_base = bin_first ? 21'd0 : running_q;
   assign running_sum  = running_base + {5'd0, bin_count};
 
-  always_ff @(posedge clk) begin
-    if (bin_valid) begin
-      running_q <= running_sum;
-    end
-    if (bin_last) begin
-      count_a_q <= (running_sum[20:16] != 5'd0) ? 16'hFFFF : running_sum[15:0];
-    end
+  clock_gate u_bin_gate (
+    .clk        (clk),
+    .enable     (bin_valid),
+    .test_enable(scan_en),
+    .gated_clk  (bin_clk)
+  );
+
+  clock_gate u_count_a_gate (
+    .clk        (clk),
+    .enable     (bin_last),
+    .test_enable(scan_en),
+    .gated_clk  (count_a_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    running_q <= running_sum;
+  end
+
+  always_ff @(posedge count_a_clk) begin
+    count_a_q <= (running_sum[20:16] != 5'd0) ? 16'hFFFF : running_sum[15:0];
   end
 
   // Stage 1
@@ -319,7 +428,8 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the data of each stage only behind a valid bin
+  always_ff @(posedge bin_clk) begin
     count1_q   <= bin_count;
     running1_q <= running_base;
   end
@@ -330,6 +440,7 @@ module lifetime_engine (
   logic        last2_q;
   logic [15:0] count2_q;
   logic [24:0] remaining2_q;
+  logic        stage2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,7 +454,14 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (valid1_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     count2_q     <= count1_q;
     remaining2_q <= {1'b0, shadow_pulses} - {4'd0, running1_q};
   end
@@ -360,6 +478,7 @@ module lifetime_engine (
   logic [22:0] remaining3_q;
   logic [3:0]  count_lead3_q;
   logic [4:0]  remaining_lead3_q;
+  logic        stage3_clk;
 
   assign zero2 = (count2_q == 16'd0);
   assign sat2  = !zero2 && (remaining2_q[24] || (remaining2_q[23:0] <= {8'd0, count2_q}));
@@ -376,7 +495,14 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage3_gate (
+    .clk        (clk),
+    .enable     (valid2_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     zero3_q           <= zero2;
     sat3_q            <= sat2;
     count3_q          <= count2_q;
@@ -394,6 +520,7 @@ module lifetime_engine (
   logic [15:0] count_norm4_q;
   logic [22:0] remaining_fraction4_q;
   logic [4:0]  lead_difference4_q;
+  logic        stage4_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,7 +534,14 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage4_gate (
+    .clk        (clk),
+    .enable     (valid3_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     zero4_q               <= zero3_q;
     sat4_q                <= sat3_q;
     count_norm4_q         <= count3_q << (4'd15 - count_lead3_q);
@@ -439,7 +573,8 @@ module lifetime_engine (
     .in_side         ({lead_difference4_q, zero4_q, sat4_q, first4_q, last4_q}),
     .out_valid       (valid5),
     .quotient        (quotient5),
-    .out_side        (side5)
+    .out_side        (side5),
+    .scan_en         (scan_en)
   );
 
   assign {lead_difference5, zero5, sat5, first5, last5} = side5;
@@ -458,6 +593,7 @@ module lifetime_engine (
   logic [12:0] mantissa6_q;
   logic [14:0] gain6_q;
   logic [4:0]  weight_shift6_q;
+  logic        stage6_clk;
 
   // The exponent e is -exponent_neg, and rows past the table take unity gain
   assign quotient_high = quotient5[13];
@@ -482,7 +618,14 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage6_gate (
+    .clk        (clk),
+    .enable     (valid5),
+    .test_enable(scan_en),
+    .gated_clk  (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
     zero6_q         <= zero5;
     sat6_q          <= sat5;
     mantissa6_q     <= mantissa;
@@ -499,6 +642,7 @@ module lifetime_engine (
   logic [20:0] product_high7_q;
   logic [19:0] product_low7_q;
   logic [4:0]  weight_shift7_q;
+  logic        stage7_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -512,7 +656,14 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage7_gate (
+    .clk        (clk),
+    .enable     (valid6_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage7_clk)
+  );
+
+  always_ff @(posedge stage7_clk) begin
     zero7_q         <= zero6_q;
     sat7_q          <= sat6_q;
     product_high7_q <= {8'd0, mantissa6_q} * {13'd0, gain6_q[14:7]};
@@ -528,6 +679,7 @@ module lifetime_engine (
   logic        sat8_q;
   logic [27:0] product8_q;
   logic [4:0]  weight_shift8_q;
+  logic        stage8_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -541,7 +693,14 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage8_gate (
+    .clk        (clk),
+    .enable     (valid7_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage8_clk)
+  );
+
+  always_ff @(posedge stage8_clk) begin
     zero8_q         <= zero7_q;
     sat8_q          <= sat7_q;
     product8_q      <= {product_high7_q, 7'd0} + {8'd0, product_low7_q};
@@ -554,6 +713,7 @@ module lifetime_engine (
   logic        last9_q;
   logic [38:0] weight9_q;
   logic        pileup_flag_q;
+  logic        stage9_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -567,7 +727,14 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_stage9_gate (
+    .clk        (clk),
+    .enable     (valid8_q),
+    .test_enable(scan_en),
+    .gated_clk  (stage9_clk)
+  );
+
+  always_ff @(posedge stage9_clk) begin
     if (sat8_q) begin
       weight9_q <= WEIGHT_SAT;
     end else if (zero8_q) begin
@@ -588,6 +755,9 @@ module lifetime_engine (
   logic [48:0] sum_running_q;
   logic [43:0] pixel_sum0_q;
   logic        last11_q;
+  logic        sum0_clk;
+  logic        sum_running_clk;
+  logic        pixel_sum0_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -603,16 +773,37 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid9_q) begin
-      sum0_q <= (first9_q ? 44'd0 : sum0_q) + {5'd0, weight9_q};
-    end
-    if (valid10_q) begin
-      sum_running_q <= (first10_q ? 49'd0 : sum_running_q) + {5'd0, sum0_q};
-    end
-    if (last10_q) begin
-      pixel_sum0_q <= sum0_q;
-    end
+  clock_gate u_sum0_gate (
+    .clk        (clk),
+    .enable     (valid9_q),
+    .test_enable(scan_en),
+    .gated_clk  (sum0_clk)
+  );
+
+  clock_gate u_sum_running_gate (
+    .clk        (clk),
+    .enable     (valid10_q),
+    .test_enable(scan_en),
+    .gated_clk  (sum_running_clk)
+  );
+
+  clock_gate u_pixel_sum0_gate (
+    .clk        (clk),
+    .enable     (last10_q),
+    .test_enable(scan_en),
+    .gated_clk  (pixel_sum0_clk)
+  );
+
+  always_ff @(posedge sum0_clk) begin
+    sum0_q <= (first9_q ? 44'd0 : sum0_q) + {5'd0, weight9_q};
+  end
+
+  always_ff @(posedge sum_running_clk) begin
+    sum_running_q <= (first10_q ? 49'd0 : sum_running_q) + {5'd0, sum0_q};
+  end
+
+  always_ff @(posedge pixel_sum0_clk) begin
+    pixel_sum0_q <= sum0_q;
   end
 
   // Lifetime
@@ -626,6 +817,7 @@ module lifetime_engine (
   logic        lifetime_clamp;
   logic [15:0] lifetime;
   logic        clamp_flag_q;
+  logic        result_clk;
 
   // pixel_sum0_q holds for 32 cycles, longer than the 17 of a division
   assign sum1 = {pixel_sum0_q, 5'd0} - sum_running_q;
@@ -638,14 +830,20 @@ module lifetime_engine (
     .divisor  (pixel_sum0_q),
     .bin_shift(shadow_bin_shift),
     .done     (divide_done),
-    .quotient (divide_quotient)
+    .quotient (divide_quotient),
+    .scan_en  (scan_en)
   );
 
-  always_ff @(posedge clk) begin
-    if (last11_q) begin
-      count_b_q   <= count_a_q;
-      sum0_zero_q <= (pixel_sum0_q == 44'd0);
-    end
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (last11_q),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    count_b_q   <= count_a_q;
+    sum0_zero_q <= (pixel_sum0_q == 44'd0);
   end
 
   assign lifetime_difference = {1'b0, divide_quotient} - {1'b0, shadow_zero_offset};
@@ -681,21 +879,36 @@ module lifetime_engine (
   logic [1:0]  write_pointer_q;
   logic [1:0]  read_pointer_q;
   logic [33:0] queue_q [OUT_DEPTH];
+  logic        results_step;
+  logic        results_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      results_q     <= 9'd0;
       status_sent_q <= 1'b0;
     end else if (start) begin
-      results_q     <= 9'd0;
       status_sent_q <= 1'b0;
+    end else if (status_push) begin
+      status_sent_q <= 1'b1;
+    end
+  end
+
+  // Count the results of the pass
+  assign results_step = start | result_push;
+
+  clock_gate u_results_gate (
+    .clk        (clk),
+    .enable     (results_step),
+    .test_enable(scan_en),
+    .gated_clk  (results_clk)
+  );
+
+  always_ff @(posedge results_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      results_q <= 9'd0;
+    end else if (start) begin
+      results_q <= 9'd0;
     end else begin
-      if (result_push) begin
-        results_q <= results_q + 9'd1;
-      end
-      if (status_push) begin
-        status_sent_q <= 1'b1;
-      end
+      results_q <= results_q + 9'd1;
     end
   end
 
@@ -737,10 +950,26 @@ module lifetime_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_q[write_pointer_q] <= push_word;
+  // Store each queue word behind a clock gate of its own
+  for (genvar slot = 0; slot < OUT_DEPTH; slot++) begin : g_queue
+    logic        slot_load;
+    logic        slot_clk;
+    logic [33:0] word_q;
+
+    assign slot_load = push & (write_pointer_q == 2'(slot));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (slot_load),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word_q <= push_word;
     end
+
+    assign queue_q[slot] = word_q;
   end
 
   assign {word_type, word_data} = queue_q[read_pointer_q];

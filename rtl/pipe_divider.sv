@@ -13,11 +13,15 @@ module pipe_divider #(
   input  logic [SIDE-1:0]     in_side,
   output logic                out_valid,
   output logic [QUOTIENT-1:0] quotient,
-  output logic [SIDE-1:0]     out_side
+  output logic [SIDE-1:0]     out_side,
+  input  logic                scan_en
 );
 
   // Both operands arrive normalized with bit WIDTH-1 set, so only the
   // divisor's fraction is passed and every remainder stays below the divisor.
+  // The quotient bits and remainders are clocked only for a valid operand.
+  // The side bits load in every cycle, because they carry the caller's
+  // framing flags, which must read zero between operands.
   for (genvar stage = 0; stage < QUOTIENT; stage++) begin : g_stage
     logic [WIDTH:0]   partial;
     logic [WIDTH:0]   difference;
@@ -28,6 +32,7 @@ module pipe_divider #(
     logic             valid_q;
     logic [SIDE-1:0]  side_q;
     logic [stage:0]   bits_q;
+    logic             stage_clk;
 
     // Select this stage's operands
     if (stage == 0) begin : g_input
@@ -36,7 +41,7 @@ module pipe_divider #(
       assign valid_in    = in_valid;
       assign side_in     = in_side;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         bits_q <= bit_value;
       end
     end else begin : g_input
@@ -45,10 +50,17 @@ module pipe_divider #(
       assign valid_in    = g_stage[stage-1].valid_q;
       assign side_in     = g_stage[stage-1].side_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         bits_q <= {g_stage[stage-1].bits_q, bit_value};
       end
     end
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (valid_in),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk)
+    );
 
     // Compare and subtract
     assign difference = partial - {2'b01, divisor_low};
@@ -71,7 +83,7 @@ module pipe_divider #(
       logic [WIDTH-1:0] remainder_q;
       logic [WIDTH-2:0] divisor_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         remainder_q <= bit_value ? difference[WIDTH-1:0] : partial[WIDTH-1:0];
         divisor_q   <= divisor_low;
       end

@@ -22,7 +22,8 @@ module reg_file (
   input  logic [31:0] eng_word_data,
   output logic        fifo_wr_valid,
   input  logic        fifo_wr_ready,
-  output logic [33:0] fifo_wr_data
+  output logic [33:0] fifo_wr_data,
+  input  logic        scan_en
 );
 
   localparam logic [7:0]  ADDR_VERSION     = 8'h00;
@@ -54,26 +55,94 @@ module reg_file (
   logic [23:0] pulses_inverted;
   logic [15:0] zero_offset;
   logic [23:0] pulses;
+  logic [15:0] pulses_low_inverted;
+  logic [7:0]  pulses_high_inverted;
+  logic        offset_write;
+  logic        pulses_low_write;
+  logic        pulses_high_write;
+  logic        zero_offset_write;
+  logic        offset_clk;
+  logic        pulses_low_clk;
+  logic        pulses_high_clk;
+  logic        zero_offset_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Decode the writes
+  assign offset_write      = write_request & (address == ADDR_OFFSET);
+  assign pulses_low_write  = write_request & (address == ADDR_PULSES_LO);
+  assign pulses_high_write = write_request & (address == ADDR_PULSES_HI);
+  assign zero_offset_write = write_request & (address == ADDR_ZERO_OFFSET);
+
+  // Clock each setting of four bits or more through a gate of its own
+  clock_gate u_offset_gate (
+    .clk        (clk),
+    .enable     (offset_write),
+    .test_enable(scan_en),
+    .gated_clk  (offset_clk)
+  );
+
+  clock_gate u_pulses_low_gate (
+    .clk        (clk),
+    .enable     (pulses_low_write),
+    .test_enable(scan_en),
+    .gated_clk  (pulses_low_clk)
+  );
+
+  clock_gate u_pulses_high_gate (
+    .clk        (clk),
+    .enable     (pulses_high_write),
+    .test_enable(scan_en),
+    .gated_clk  (pulses_high_clk)
+  );
+
+  clock_gate u_zero_offset_gate (
+    .clk        (clk),
+    .enable     (zero_offset_write),
+    .test_enable(scan_en),
+    .gated_clk  (zero_offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset          <= 12'd0;
-      bin_shift       <= 3'd0;
-      pulses_inverted <= 24'd0;
-      zero_offset     <= 16'd0;
-    end else if (write_request) begin
-      case (address)
-        ADDR_OFFSET:      offset                <= write_data[11:0];
-        ADDR_BIN_SHIFT:   bin_shift             <= write_data[2:0];
-        ADDR_PULSES_LO:   pulses_inverted[15:0] <= ~write_data;
-        ADDR_PULSES_HI:   pulses_inverted[23:16] <= ~write_data[7:0];
-        ADDR_ZERO_OFFSET: zero_offset           <= write_data;
-        default:          ;
-      endcase
+      offset <= 12'd0;
+    end else begin
+      offset <= write_data[11:0];
     end
   end
 
-  assign pulses = ~pulses_inverted;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_shift <= 3'd0;
+    end else if (write_request && address == ADDR_BIN_SHIFT) begin
+      bin_shift <= write_data[2:0];
+    end
+  end
+
+  always_ff @(posedge pulses_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulses_low_inverted <= 16'd0;
+    end else begin
+      pulses_low_inverted <= ~write_data;
+    end
+  end
+
+  always_ff @(posedge pulses_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulses_high_inverted <= 8'd0;
+    end else begin
+      pulses_high_inverted <= ~write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge zero_offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_offset <= 16'd0;
+    end else begin
+      zero_offset <= write_data;
+    end
+  end
+
+  assign pulses_inverted = {pulses_high_inverted, pulses_low_inverted};
+  assign pulses          = ~pulses_inverted;
 
   // Commit pending flag. A COMMIT write in the cycle of a shadow load wins,
   // so that commit stays pending for the next frame.
@@ -96,14 +165,22 @@ module reg_file (
 
   // Shadow settings
   logic [23:0] shadow_pulses_inverted;
+  logic        shadow_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shadow_gate (
+    .clk        (clk),
+    .enable     (shadow_load),
+    .test_enable(scan_en),
+    .gated_clk  (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_offset          <= 12'd0;
       shadow_bin_shift       <= 3'd0;
       shadow_pulses_inverted <= 24'd0;
       shadow_zero_offset     <= 16'd0;
-    end else if (shadow_load) begin
+    end else begin
       shadow_offset          <= offset;
       shadow_bin_shift       <= bin_shift;
       shadow_pulses_inverted <= pulses_inverted;
@@ -142,6 +219,7 @@ module reg_file (
   logic [7:0]  response_address;
   logic        response_unmapped;
   logic [15:0] response_data;
+  logic        response_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,12 +231,17 @@ module reg_file (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_request) begin
-      response_address  <= address;
-      response_unmapped <= unmapped;
-      response_data     <= read_data;
-    end
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (read_request),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_address  <= address;
+    response_unmapped <= unmapped;
+    response_data     <= read_data;
   end
 
   // Merge responses ahead of the engine's words

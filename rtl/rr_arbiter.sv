@@ -7,7 +7,8 @@ module rr_arbiter (
   input  logic [2:0]  limit,
   output logic [7:0]  grant,
   output logic [31:0] slot_select,
-  output logic [2:0]  grant_count
+  output logic [2:0]  grant_count,
+  input  logic        scan_en
 );
 
   // Lanes below the round-robin pointer, served after the others. The
@@ -18,6 +19,8 @@ module rr_arbiter (
   logic [2:0] ahead [8];
   logic [3:0] request_count;
   logic [7:0] last_grant;
+  logic       pointer_step;
+  logic       pointer_clk;
 
   // Count the requests ahead of each lane in round-robin order
   always_comb begin
@@ -78,7 +81,18 @@ module rr_arbiter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the pointer only in cycles with a grant, taken from the request
+  // and the limit so that the enable does not wait for the grants
+  assign pointer_step = (request != 8'h00) && (limit != 3'd0);
+
+  clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (pointer_step),
+    .test_enable(scan_en),
+    .gated_clk  (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       behind <= 8'h00;
     end else begin

@@ -8,7 +8,8 @@ module seq_divider (
   input  logic [43:0] divisor,
   input  logic [2:0]  bin_shift,
   output logic        done,
-  output logic [15:0] quotient
+  output logic [15:0] quotient,
+  input  logic        scan_en
 );
 
   logic [3:0]  scale;
@@ -24,6 +25,8 @@ module seq_divider (
   logic        done_q;
   logic [43:0] remainder_q;
   logic [15:0] bits_q;
+  logic        step;
+  logic        step_clk;
 
   // Scale the numerator by 2^(4 + bin_shift)
   assign scale  = {1'b0, bin_shift} + 4'd4;
@@ -35,30 +38,44 @@ module seq_divider (
   assign difference = {1'b0, trial} - {2'b00, divisor};
   assign bit_value  = ~difference[45];
 
+  // Clock the count and the working registers only while a division runs
+  assign step = start | running_q;
+
+  clock_gate u_step_gate (
+    .clk        (clk),
+    .enable     (step),
+    .test_enable(scan_en),
+    .gated_clk  (step_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= running_q && (count_q == 4'd0);
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= 1'b0;
       count_q   <= 4'd0;
-      done_q    <= 1'b0;
+    end else if (start) begin
+      running_q <= 1'b1;
+      count_q   <= 4'd15;
     end else begin
-      done_q <= running_q && (count_q == 4'd0);
-      if (start) begin
-        running_q <= 1'b1;
-        count_q   <= 4'd15;
-      end else if (running_q) begin
-        running_q <= (count_q != 4'd0);
-        count_q   <= count_q - 4'd1;
-      end
+      running_q <= (count_q != 4'd0);
+      count_q   <= count_q - 4'd1;
     end
   end
 
   // The quotient is below 2^16, so the scaled numerator's upper part starts
   // below the divisor and the remainder fits in 44 bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder_q <= scaled[59:16];
       bits_q      <= scaled[15:0];
-    end else if (running_q) begin
+    end else begin
       remainder_q <= bit_value ? difference[43:0] : trial[43:0];
       bits_q      <= {bits_q[14:0], bit_value};
     end

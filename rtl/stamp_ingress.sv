@@ -27,7 +27,8 @@ module stamp_ingress (
   output logic         start_held,
   output logic [15:0]  discard_count,
   output logic [3:0]   marker_error_count,
-  input  logic         status_clear
+  input  logic         status_clear,
+  input  logic         scan_en
 );
 
   // Markers as seen at acceptance
@@ -56,9 +57,14 @@ module stamp_ingress (
   logic         skid_in_frame;
   logic         skid_opens;
   logic         skid_ends;
+  logic         in_load;
+  logic         skid_load;
+  logic         in_clk;
+  logic         skid_clk;
 
   // Framed stage
   logic         framed_valid;
+  logic         framed_clk;
   logic [7:0]   framed_lane_valid;
   logic [159:0] framed_data;
   logic         framed_in_frame;
@@ -118,14 +124,25 @@ module stamp_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_take && skid_valid) begin
+  // Load the input register from the skid register first, else from the pins
+  assign in_load   = in_take & (skid_valid | accept);
+  assign skid_load = accept & ~in_take;
+
+  clock_gate u_in_gate (
+    .clk        (clk),
+    .enable     (in_load),
+    .test_enable(scan_en),
+    .gated_clk  (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    if (skid_valid) begin
       in_lane_valid <= skid_lane_valid;
       in_data       <= skid_data;
       in_in_frame   <= skid_in_frame;
       in_opens      <= skid_opens;
       in_ends       <= skid_ends;
-    end else if (in_take && accept) begin
+    end else begin
       in_lane_valid <= stamp_lane_valid;
       in_data       <= stamp_data;
       in_in_frame   <= mark_in_frame;
@@ -134,14 +151,19 @@ module stamp_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !in_take) begin
-      skid_lane_valid <= stamp_lane_valid;
-      skid_data       <= stamp_data;
-      skid_in_frame   <= mark_in_frame;
-      skid_opens      <= mark_opens;
-      skid_ends       <= mark_ends;
-    end
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_lane_valid <= stamp_lane_valid;
+    skid_data       <= stamp_data;
+    skid_in_frame   <= mark_in_frame;
+    skid_opens      <= mark_opens;
+    skid_ends       <= mark_ends;
   end
 
   // Open and close the frame as its marker beats leave the input stage
@@ -173,12 +195,17 @@ module stamp_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_advance) begin
-      framed_lane_valid <= in_lane_valid;
-      framed_data       <= in_data;
-      framed_in_frame   <= in_in_frame;
-    end
+  clock_gate u_framed_gate (
+    .clk        (clk),
+    .enable     (in_advance),
+    .test_enable(scan_en),
+    .gated_clk  (framed_clk)
+  );
+
+  always_ff @(posedge framed_clk) begin
+    framed_lane_valid <= in_lane_valid;
+    framed_data       <= in_data;
+    framed_in_frame   <= in_in_frame;
   end
 
   // Bin every lane with the shadow settings of its frame
