@@ -24,7 +24,8 @@ The testbench runs are named by their plusargs (for example ``test=markers``).
        bound also left out the held and skid beats.
      - The pass starts only when the end beat is fully granted and the
        ingress, queues and pipelines up to the last write are empty. The
-       drain is bounded by 16 + ``QUEUE_DEPTH`` + 5 cycles.
+       drain is bounded by 35 + ``QUEUE_DEPTH`` cycles, because the
+       ingress holds four beats (input, skid, binning and held beat).
      - ``test=markers`` (end beat with stamps after an idle bus, end beat
        with a full queue and skid); stamp-flow model.
    * - R2

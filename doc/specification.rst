@@ -9,9 +9,10 @@ pixel, and at the end of each frame turns every pixel's histogram into a
 The block is one flat level on IHP SG13G2, closed at 115 MHz for a
 fifteen-year long-life grade.
 
-The port list, register map and output words are given in the interface
-description. This document gives the function of every unit, the rules that
-verification needs, and the sizes and margins of the implementation.
+The ports, the register map, the output words and the outcome of every case
+in which requests meet are given in the interface description. This document
+gives the function of every unit, the rules that verification needs, and the
+floorplan, clocking, sizes and margins of the implementation.
 
 Clocks and domains
 ------------------
@@ -27,6 +28,34 @@ link_clk    50 MHz    20.0 ns    configuration decoder, FIFO read, link output
 The two clocks are asynchronous. Every signal between them passes a
 two-flop synchronizer (``sync_2ff``) or is data qualified by one.
 
+Units
+-----
+
+================= ================================== ====== ==========================================
+unit              modules                            domain function
+================= ================================== ====== ==========================================
+ingress           ``stamp_ingress``                  core   input and skid registers, frame markers,
+                                                            binning, discard counting
+crossbar          ``bank_crossbar``, ``rr_arbiter``  core   holds one binned beat, grants up to four
+                                                            stamps per bank a cycle
+conflict queues   ``conflict_queue`` (x8)            core   ``QUEUE_DEPTH`` entries of {row, bin} per
+                                                            bank
+bank pipelines    ``bank_pipeline`` (x8),            core   read-modify-write of saturating counts with
+                  ``sram_2p_512x32``                        forwarding, engine reads and clears, clear
+                                                            after reset
+lifetime engine   ``lifetime_engine``,               core   frame-end pass: read and clear, pile-up
+                  ``pipe_divider``, ``log_table``,          correction, center of mass, frame words
+                  ``seq_divider``
+register file     ``reg_file``                       core   settings, shadow settings, status, read
+                                                            responses
+decoder           ``cfg_decoder``                    link   configuration packets, outstanding read,
+                                                            link output register
+crossings         ``cdc_handshake``, ``async_fifo``  both   register requests into the core, output
+                                                            words to the link
+wrappers          ``clock_gate``, ``sync_2ff``,             every SRAM, clock gate and synchronizer
+                  ``reset_sync``, ``sram_2p_512x32``        is instantiated through these
+================= ================================== ====== ==========================================
+
 Stamp flow
 ----------
 
@@ -41,33 +70,43 @@ and code ``stamp_data[20i+11:20i]``. The markers ``stamp_frame_start`` and
 markers and no stamp, and a beat with no lane valid and no marker is
 accepted and has no effect.
 
-``stamp_ready`` comes straight from a register. It is low while
-``core_rst_n`` is asserted, during the 512-cycle histogram clear that
-follows its release, from the cycle after a frame-end beat until the
-frame-end pass ends, and whenever the skid register is full.
+``stamp_ready`` comes straight from a register and does not depend on the
+offered beat. It is low while ``core_rst_n`` is asserted, during the
+histogram clear that follows its release, from the cycle after a frame-end
+beat until the cycle after the frame-end pass ends, and while the skid
+register is full.
+
+The ingress holds up to four beats: the input register, the skid register,
+the binning register and the beat held in the crossbar. The skid register
+lets ``stamp_ready`` be registered and still take one beat a cycle.
 
 Frame markers
 ~~~~~~~~~~~~~
 
-The ingress keeps one state bit, frame open.
+The ingress keeps one state bit, frame open, which every marker is judged
+against at the moment its beat is accepted, after the beats ahead of it.
 
 * A beat with ``stamp_frame_start`` while no frame is open opens a frame.
   Its stamps belong to the new frame. If a commit is pending, the written
-  settings are copied into the shadow settings at this beat, all together.
-* A beat with ``stamp_frame_start`` while a frame is open is a marker error.
-  The marker is dropped and counted, and the beat's stamps belong to the
-  open frame.
+  settings are copied into the shadow settings as this beat leaves the
+  input register, all together.
 * A beat with ``stamp_frame_end`` while a frame is open ends the frame. Its
   stamps belong to the frame, and it is the last beat accepted for it.
-* A beat with ``stamp_frame_end`` while no frame is open is a marker error.
-  The marker is dropped and counted, and no pass runs.
-* A beat with both markers is taken as end, then start. With a frame open
+* A beat with both markers is taken as end, then start. With a frame open,
   the frame ends with this beat's stamps, and the start is held until the
   pass ends, when the new frame opens (and a pending commit is applied).
-  With no frame open the end is a marker error and the start opens a frame
-  at once, and the beat's stamps belong to the new frame.
+  With no frame open, the end is a marker error, the start opens a frame at
+  once, and the beat's stamps belong to the new frame.
+* A beat with ``stamp_frame_start`` alone while a frame is open is a marker
+  error. The marker is dropped and counted, and the beat's stamps belong to
+  the open frame.
+* A beat with ``stamp_frame_end`` while no frame is open is a marker error.
+  The marker is dropped and counted, no pass runs, and the beat's stamps are
+  discarded.
 * Stamps in a beat while no frame is open, and not opening one, are
   discarded and counted.
+
+A beat counts at most one marker error.
 
 Ingress binning
 ~~~~~~~~~~~~~~~
@@ -83,10 +122,8 @@ bin                   (code - OFFSET) >> BIN_SHIFT
 ===================== ==================================================
 
 A stamp with code < OFFSET, or with a bin of 32 or more, is discarded and
-counted. The bin width is 2^BIN_SHIFT codes, with BIN_SHIFT from 0 to 7.
-
-The ingress has an input register and one skid register, so
-``stamp_ready`` can be registered and still take one beat a cycle.
+counted. The bin width is 2^BIN_SHIFT codes, with BIN_SHIFT from 0 to 7, so
+bin i holds codes OFFSET + i * 2^BIN_SHIFT up to the next bin's first code.
 
 Crossbar and conflict queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,54 +134,89 @@ in a cycle, and never more than the bank queue's free slots. The free slots
 are ``QUEUE_DEPTH`` less the occupancy, plus one when the queue holds an
 entry, because a queue dequeues in every cycle in which it holds one. The
 crossbar keeps an exact copy of each queue's occupancy beside the arbiters,
-so nothing returns from the queues. The round-robin pointer of a bank moves
-past the last lane granted. When every stamp of the held beat is granted,
-the next beat moves in at the end of that cycle, so a beat without bank
-conflicts passes in one cycle.
+so nothing returns from the queues. Lanes from the round-robin pointer up
+are served first, then the lanes below it, and the pointer moves past the
+last lane granted. When every stamp of the held beat is granted, the next
+beat moves in at the end of that cycle, so a beat without bank conflicts
+passes in one cycle.
 
 A conflict queue holds ``QUEUE_DEPTH`` entries of {row[4:0], bin[4:0]}. It
-takes up to four writes and one read a cycle, in lane order within a cycle.
+takes up to four writes and one read a cycle, and writes a cycle's grants in
+the arbiter's round-robin order.
+
+Word layout
+~~~~~~~~~~~
+
+Each bank has one RM_IHPSG13_2P_512x32_c2_bm_bist behind ``sram_2p_512x32``
+and holds 32 pixels x 32 bins of 16-bit counts.
+
+========== ======================= ============================================
+item       value                   note
+========== ======================= ============================================
+bank       pixel[2:0]              one SRAM per bank
+address    {row[4:0], bin[4:1]}    9 bits, 512 words
+bits 15:0  bin with bin[0] = 0     even bin
+bits 31:16 bin with bin[0] = 1     odd bin
+========== ======================= ============================================
+
+Port A only reads and port B only writes, always with the full bit mask.
+``*_DLY`` is tied to 1, and ``*_BIST_EN`` and the other BIST inputs to 0.
+Both port enables are forced off while ``test_mode`` is high. The macro
+does not resolve a read and a write of one word at the same edge, and the
+pipeline never uses such a read. The testbench's model of the macro returns
+a corrupted word for that case.
 
 Bank pipeline
 ~~~~~~~~~~~~~
 
-Each bank has one RM_IHPSG13_2P_512x32_c2_bm_bist behind ``sram_2p_512x32``.
-Port A only reads and port B only writes. A bank holds 32 pixels x 32 bins
-of 16-bit counts. The word address is {row[4:0], bin[4:1]}, and bin[0]
-selects the half: bin[0] = 0 is bits [15:0], bin[0] = 1 is bits [31:16].
-
 ===== ======== ===========================================================
 cycle stage    action
 ===== ======== ===========================================================
-0     grant    the crossbar grants the stamp; written into the queue at
-               the end of the cycle
-1     address  the queue head drives the port A address and is dequeued
-2     read     SRAM access; the word is captured in ``rd_q``
+0     grant    the crossbar grants the stamp, which is written into the
+               queue at the end of the cycle
+1     address  the queue head drives the port A address and is dequeued;
+               the SRAM samples the address at the end of the cycle
+2     read     SRAM access; the word is captured in ``rd_q``; the word
+               address is compared with the three stages ahead
 3     modify   word forward select, half select, +1, saturate at 0xFFFF,
                merge; the word and its address are captured in ``wr_q``
-4     write    ``wr_q`` drives port B with the full bit mask
+4     write    ``wr_q`` drives port B with the full bit mask; the SRAM
+               writes at the end of the cycle
 ===== ======== ===========================================================
 
-A stamp granted in cycle 0 is in its bin at the end of cycle 4.
+A stamp granted in cycle 0 is in its bin at the end of cycle 4, which meets
+the five-cycle limit, so no stage can be added. A bank takes one update a
+cycle, to any bins.
 
-An update in modify read its word before the three updates ahead of it had
-finished writing. It takes the whole 32-bit word from the newest match,
-compared on the 9-bit word address and its valid bit, among ``wr_q`` (one
-ahead), ``hist1`` (two ahead) and ``hist2`` (three ahead, whose write fell
-on the same edge as this update's read), else from ``rd_q``. Whole words
-are forwarded and written, so an update to the other bin of a word is kept.
-The SRAM does not resolve a read and a write of one word at the same edge,
-and the pipeline never uses such a read. The simulation model of the macro
-returns a corrupted word for that case.
+An update in modify read its word before the updates of the three cycles
+ahead of it had been written. It takes the whole 32-bit word from the
+newest match among these, compared on the 9-bit word address and its valid
+bit, else from ``rd_q``:
+
+========= ============================== =====================================
+source    holds                          why it is needed
+========= ============================== =====================================
+``wr_q``  the update one cycle ahead     its write is still to come
+``hist1`` the update two cycles ahead    written after this update's read
+``hist2`` the update three cycles ahead  written at the edge of this update's
+                                         read, so that read is unresolved
+``rd_q``  the SRAM word                  no match
+========= ============================== =====================================
+
+Whole words are forwarded and written, so an update to the other bin of the
+same word is kept. The compares are made one stage early, in cycle 2, so
+that only the select of the forward mux lies in the one-cycle loop from
+``wr_q`` through increment, saturate and merge back to ``wr_q``.
 
 A count at 0xFFFF stays at 0xFFFF, and the lost stamp is counted as a
 count saturation.
 
-Port enables are forced off while ``test_mode`` is high. ``*_DLY`` is tied
-to 1, and ``*_BIST_EN`` and the other BIST inputs to 0.
-
-After ``core_rst_n`` is released, every bank writes zero to its 512 words
-through port B, all banks together, before ``stamp_ready`` rises.
+The engine's reads use port A in cycles in which the queue is empty, and
+its clears use port B. After ``core_rst_n`` is released, every bank writes
+zero to its 512 words through port B, all banks together, before
+``stamp_ready`` rises. ``stamp_ready`` first rises 515 ``core_clk`` edges
+after the release of ``core_rst_n`` (516 if the release falls in the reset
+synchronizer's setup window).
 
 Frame-end pass
 --------------
@@ -152,23 +224,42 @@ Frame-end pass
 Start and walk
 ~~~~~~~~~~~~~~
 
-The pass starts when the frame-end beat has been fully granted and the
-ingress, every queue and every pipeline stage up to the last ``wr_q``
-write are empty. It writes a frame header word into the output FIFO, then
-walks pixels 0 to 255 (bank p[2:0], row p[7:3]). For each pixel it reads
-the 16 words through port A, one word every two cycles, clears each word
-through port B, and processes one bin a cycle, bins 0 to 31. Each pixel's
-result word follows in pixel order, then one frame status word.
+The pass starts in the first cycle in which the frame has ended and the
+ingress, the crossbar, every queue and every pipeline stage up to the last
+``wr_q`` write are empty, so every stamp of the frame, the frame-end beat's
+included, is counted before its word is read. In the next cycle the status
+counters are taken and cleared and the frame header word is queued.
+
+The engine then walks pixels 0 to 255 (bank p[2:0], row p[7:3]). For each
+pixel it reads its 16 words through port A, one word every two cycles. It
+issues the clear of each word with its read, and the bank writes zero
+through port B one cycle after sampling the read address. The engine
+processes one bin a cycle, bins 0 to 31. Each pixel's result word follows
+in pixel order, then one frame status word. The pass ends once the status
+word has left the engine's output queue for the FIFO, and the frame count,
+which the next header carries, increases by one.
 
 The shadow settings of the frame (OFFSET, BIN_SHIFT, PULSES, ZERO_OFFSET)
-are used for the whole pass. A frame start that was held opens the next
-frame only after the pass ends.
+are used for the whole pass. A held frame start opens the next frame in the
+cycle in which the pass ends.
 
-A full FIFO stalls the engine: it stops reading new words until the FIFO
-can take the next result, and the pass grows by the stall. While the core
-sees ``link_rst_n`` asserted, the engine does not stall and drops its words,
-and after a link reset during a pass the rest of that frame's words are
-dropped, so the reader sees a frame whole from its header or not at all.
+Output and stall
+~~~~~~~~~~~~~~~~
+
+The engine has an output queue of four words in front of the output FIFO.
+It starts a pixel only when that queue has room for the pixel's result and
+for the results of every pixel still in the arithmetic (at most two), so
+the arithmetic pipeline never stops once a pixel has started. A full FIFO
+therefore stalls the engine at a pixel boundary. No word is lost or
+reordered, and the pass grows by the length of the stall. Register
+responses go into the FIFO ahead of the engine's words.
+
+While the core sees ``link_rst_n`` asserted at the pass start, or at any
+time during the pass, the engine drops the rest of that frame's words,
+status word included, and does not stall. The pass runs to its end, the
+histograms are cleared and the frame count increases, so the next header
+shows the gap. The reader therefore sees the frame whole from its header
+or not at all.
 
 Arithmetic
 ~~~~~~~~~~
@@ -193,28 +284,47 @@ setting:
      p is approximately m * 2^(e - 12).
 
 4. Log correction. lambda = -ln(1 - p) = p * g(p) with
-   g(p) = -ln(1 - p) / p. G is g in units of 2^-12:
-
-   * For e <= -13 (p < 2^-12), G = 4096.
-   * For -12 <= e <= -1, G comes from a 192-entry table indexed by
-     {e + 12, m[11:8]}. Entry (j, k) is round(4096 * g(pm)) with
-     pm = (4096 + 256k + 128) * 2^(j - 24).
-
+   g(p) = -ln(1 - p) / p. G is g in units of 2^-12, read from a table with
+   an 8-bit index {row, m[11:8]}, where row = e + 12 for -12 <= e <= -1
+   and row = 15 for e <= -13 (p < 2^-12). Entry (row, k) for rows 0 to 11
+   is round(4096 * g(pm)) with pm = (4096 + 256k + 128) * 2^(row - 24).
+   Rows 12 to 15 give 4096. Entries are 15 bits, the largest 17,305.
 5. Weight. W = floor(m * G * 2^(e + 12)), where a negative power is a right
    shift that truncates. W is lambda in units of 2^-36, 39 bits, so a bin
    of one count against 2^24 pulses keeps 12 significant bits.
-6. Sums. S0 = sum of W(i), S1 = sum of i * W(i), over the 32 bins.
-7. Lifetime. If S0 = 0 the lifetime is 0. Otherwise
-   T = floor(S1 * 2^(4 + BIN_SHIFT) / S0) by a sequential divider, 16 bits,
-   and the lifetime is T - ZERO_OFFSET, clamped at 0, in unsigned 12.4
-   code units. A clamp sets the frame's clamp flag.
+6. Sums. S0 = sum of W(i) and S1 = sum of i * W(i) over the 32 bins. S1 is
+   formed as 32 * S0 less the sum of the running values of S0.
+7. Lifetime. T = floor(S1 * 2^(4 + BIN_SHIFT) / S0) by a sequential
+   divider, 16 bits, which cannot overflow because S1 / S0 <= 31. T is the
+   weighted mean of the bins' first codes, counted from OFFSET, in 1/16
+   code. If S0 = 0 the lifetime is 0. Otherwise the lifetime is
+   T - ZERO_OFFSET, clamped at 0, in unsigned 12.4 code units, and a clamp
+   (T < ZERO_OFFSET) sets the frame's clamp flag. T = ZERO_OFFSET gives 0
+   without the flag, and so does S0 = 0.
 8. Count. The photon count is the sum of H(i), saturated at 0xFFFF. A
    saturation sets the frame's count flag.
 
-The table error against the exact -ln(1 - p), and the lifetime error against
+The error of the table's gain against the exact g(p), relative, by range
+of p:
+
+====================== ===================
+p                      largest error
+====================== ===================
+below 2^-12            1.2e-4
+up to 0.25             0.50%
+up to 0.5              1.40%
+up to 0.75             2.52%
+up to 0.9              4.56%
+up to 0.9375           +8.56% (at 0.9375)
+8191/8192              -53% (lambda 4.224 against 9.011)
+====================== ===================
+
+The table is therefore meant for p up to about 0.9, which a pile-up
+corrected measurement keeps well below. The error of the lifetime against
 an exact center of mass of the corrected histogram, over counts from 10^2
-to 10^5 and N up to 2^24, are given in the sizes and margins section from
-the reference model.
+to 10^5 and N up to 2^24, is given by the reference model in *flim_engine
+models*, section Table and lifetime error. The lifetime is within
+1.01/16 bin of the exact value over that sweep.
 
 Configuration
 -------------
@@ -229,35 +339,52 @@ are both high, and ended by a word with ``link_cfg_last`` high.
 The first word is the header: bits [15:14] are the opcode (00 write,
 01 read), bits [13:8] are zero, bits [7:0] are the register address.
 
-* A write is a header and one data word, the data word with last.
+* A write is a header without last, then one data word with last.
 * A read is a header alone, with last.
 
-A packet of any other shape or opcode is dropped up to and including its
-last word, with no effect and no response.
+A packet of any other shape is dropped up to and including its last word,
+with no effect and no response. This covers the opcodes 10 and 11, a header
+with bits [13:8] not zero, a write header with last, a read header without
+last, and a write whose data word is not its last, in which case nothing is
+written.
 
-The decoder handles one packet at a time. A write is passed to the register
-file through ``cdc_handshake`` and is complete when its acknowledge
-returns. Only one read is outstanding: a read header is not accepted
-(``link_cfg_ready`` low) until the response of the previous read has left
-on ``link_out``. Every accepted read produces exactly one response word.
+The decoder launches a request to the register file through
+``cdc_handshake`` at the last word of a good packet, and takes no further
+word until the acknowledge returns. Only one read is outstanding, from its
+header's transfer until a register response word leaves on ``link_out``.
+Every accepted read produces exactly one response word. While a read is
+outstanding, a read header is held off (``link_cfg_ready`` low) until the
+response has left, and any other header is taken only after it has been
+offered for one cycle. ``link_cfg_ready`` is registered and is decided from
+the word on offer, so the host must hold ``link_cfg_valid``, ``link_cfg_last``
+and ``link_cfg_data`` unchanged until the word transfers.
 
 Shadowed settings
 ~~~~~~~~~~~~~~~~~
 
-OFFSET, BIN_SHIFT, PULSES and ZERO_OFFSET are written into the register
-file and copied into the shadow settings only by a frame start that finds a
+The register file holds the written settings (OFFSET, BIN_SHIFT, PULSES
+and ZERO_OFFSET) and a copy of each, the shadow settings, which the ingress
+and the engine use. The copy is made only by a frame start that finds a
 commit pending. Writing 1 to COMMIT bit 0 sets the pending flag. The copy
-takes all four together and clears the flag, so every frame is measured
-with one complete set.
+takes all four settings together and clears the flag, so every frame is
+measured with one complete set, and a write during a frame never changes
+the frame being counted. A COMMIT write in the cycle of the copy wins over
+the clear, so the flag stays set for the next start. Reads return the
+written settings, not the shadow ones.
 
 Output words
 ------------
 
 The output FIFO carries words of {type[1:0], data[31:0]} from the core to
-the link domain, 16 deep, with Gray-coded pointers. A word transfers at a
-rising ``link_clk`` edge where ``link_out_valid`` and ``link_out_ready``
-are both high. Register responses can fall between the words of a frame,
-and the words of a frame keep their order.
+the link domain, 16 deep, with Gray-coded pointers. The decoder's output
+register holds the word on ``link_out``. A word transfers at a rising
+``link_clk`` edge where ``link_out_valid`` and ``link_out_ready`` are both
+high, and the block holds the word until then, except when a reset clears
+it. Each frame gives a header, 256 pixel results in pixel order and one
+status word. Register responses can fall between the words of a frame, and
+the words of a frame keep their order. The status word's flags cover the
+pass of its frame, and its counters are described with the word layout in
+the interface description.
 
 Resets
 ------
@@ -266,50 +393,295 @@ Both resets are active low and asserted asynchronously. Each is released
 through ``reset_sync`` in its own domain, and is seen in the other domain
 through ``sync_2ff``, asserted and released at that domain's clock edges.
 
-The output FIFO and the handshake are cleared only while both of their sides
-are blocked. A side is blocked while its own reset, or the other domain's
-reset as seen through its synchronizer, is asserted. A blocked side accepts
-no transfer and changes no output word. Pointers, requests and
-acknowledges are cleared once a side sees the other side blocked too.
+The output FIFO and the handshake are cleared only while both of their
+sides are blocked. A side is blocked while its own reset, or the other
+domain's reset as seen through its synchronizer, is asserted. A blocked
+side accepts no transfer and changes no output word, and a blocked FIFO
+write side drops what it is given. The pointers, request and acknowledge
+have no reset, and each side clears its own once it sees the other side
+blocked too, so neither side can see a stale pointer. At power-up, both
+resets must be asserted together, for the minimum length below, with both
+clocks running. A reset of one domain alone is defined only after that.
 
 ================== ============================================================
 event              effect
 ================== ============================================================
-``core_rst_n``     core logic to reset values: frame closed, settings and shadow
-alone              to defaults, commit cleared, queues and pipelines emptied.
-                   ``stamp_ready`` low. The link side sees it within three
-                   ``link_clk`` cycles: ``link_out_valid`` falls at a link
-                   edge, the FIFO is flushed, ``link_cfg_ready`` is low, and a
-                   read that is outstanding gets one error response (type 3,
-                   aborted bit set) from the decoder. After release the banks
-                   clear for 512 cycles.
-``link_rst_n``     decoder and link side to reset values, ``link_out_valid`` and
-alone              ``link_cfg_ready`` low. An outstanding read is cancelled
-                   with no response, because the host's side of the link is
-                   reset too. The core keeps counting. During a pass the rest
-                   of that frame's words are dropped. A write whose request
-                   had reached the handshake may or may not take effect.
-both               every unit to reset values
+``core_rst_n``     Core logic goes to its reset values: frame closed, settings
+alone              and shadow to defaults, commit cleared, queues and pipelines
+                   emptied, a running pass abandoned, frame count 0.
+                   ``stamp_ready`` is low at once. The link side sees the reset
+                   within three ``link_clk`` cycles. Then ``link_cfg_ready`` is
+                   low, ``link_out_valid`` falls at the next link edge (a word
+                   can still transfer at that edge), and the FIFO is flushed.
+                   A read that is still outstanding gets one error response
+                   (type 3, aborted bit set) from the decoder, offered after one
+                   cycle with ``link_out_valid`` low. A write that reached the
+                   handshake is lost. The decoder keeps its place in a packet.
+                   After release the banks clear for 512 cycles.
+``link_rst_n``     The decoder and the link side go to their reset values, and
+alone              ``link_out_valid`` and ``link_cfg_ready`` are low at once.
+                   An outstanding read is cancelled with no response, because
+                   the host's side of the link is reset too. The FIFO is
+                   flushed, and register responses made while the core sees
+                   the reset are dropped. A write whose request had reached the
+                   handshake may or may not take effect. The core keeps
+                   counting, and a pass that runs while the core sees the
+                   reset drops the rest of its frame.
+both               every unit to its reset values
 ================== ============================================================
 
-The minimum length of each reset, alone or together, is 10 ``link_clk``
-cycles (200 ns), which also covers 23 ``core_clk`` cycles. It covers the
-synchronizer into the other domain, the blocking of both sides, the clear of
-the pointers and the return of the cleared pointers through their
-synchronizers. Both clocks must run during a reset.
+The minimum length of each reset comes from the clear of the crossings.
+With l = 20.0 ns and c = 8.695 ns:
+
+============================================== =============== ===============
+step                                           core reset      link reset
+============================================== =============== ===============
+other side sees the reset (two flops, phase)   2 l             2 c
+reset side sees the other blocked and clears   3 c             3 l
+cleared pointer and acknowledge cross back     2 l             2 c
+margin for the phase of the assertion          l               c
+total                                          5 l + 3 c       3 l + 5 c
+                                               = 126.1 ns      = 103.5 ns
+============================================== =============== ===============
+
+Each reset, alone or together with the other, must be asserted for at
+least 10 ``link_clk`` cycles (200 ns), which is also 23 ``core_clk``
+cycles. This covers both totals with margin. Both clocks must run during a
+reset. The pipelines inside each domain are cleared by the asynchronous
+reset itself and need no clock cycles.
 
 Test and scan
 -------------
 
 In ``test_mode`` the reset synchronizers pass the reset pin straight
-through and the SRAM port enables are off. Every flop is a scan flop on one
-of eight chains: chains 0 to 6 hold ``core_clk`` flops and chain 7 the
-``link_clk`` flops. ``scan_en`` shifts. Clock gates take ``scan_en`` on their
-test enable. In the RTL the scan outputs are tied low, and the chains are
-stitched by placement.
+through and the SRAM port enables are off. Every flop is a scan flop with
+an active-low reset and no set, on one of eight chains: chains 0 to 6 hold
+``core_clk`` flops and chain 7 the ``link_clk`` flops. No chain mixes
+clocks, and no chain ends on a synchronizer's first stage. ``scan_en``
+shifts, and every clock gate takes ``scan_en`` on its test enable. In the
+RTL the scan outputs are tied low, and the chains are stitched by
+placement. The shift mode runs both clocks at 20 MHz with ``scan_en`` and
+``test_mode`` at 1. The functional mode holds both at 0.
 
 Clock gating
 ------------
 
 Every register group with an enable is gated, by ``clock_gate``
-(sg13g2_slgcp_1) or by synthesis.
+(sg13g2_slgcp_1) or by synthesis. The FIFO's 16 storage words sit behind
+one gate each. A script reports the share of flops behind a gate.
+
+Floorplan
+---------
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is a 2:1 rectangle. Its size is set so that the standard cells
+from synthesis and the eight SRAMs fill 52% of the core less the keep-out
+and its halo, and it is fixed at RTL freeze. The southwest corner, a
+quarter of the width by a third of the height, is the keep-out for the TDC
+reference PLL. It holds no cells and no routing or grid from Metal1 to
+TopMetal1. A 20 um halo around it holds no cells and no grid.
+
+Macros
+~~~~~~
+
+The eight SRAMs stand upright (rotated, 219.77 um wide, 685.49 um tall) in
+one row along the north edge, as four pairs whose pin edges face each
+other across a logic channel of 120 um. Banks 2k and 2k + 1 form pair k,
+west to east. The backs of neighbouring pairs are 20 um apart, and the gap
+holds no cells. The row is pushed east, so the western channel mouth lies
+near the west end of the stamp pins and the others over them. Each channel
+holds its two bank pipelines, with ``rd_q`` against the SRAM pins, and the
+SRAM input hold buffers. The two conflict queues sit at the channel's south
+mouth.
+
+Units and pins
+~~~~~~~~~~~~~~
+
+============ ================================================================
+edge         contents
+============ ================================================================
+south        ``core_clk`` on Metal4, immediately east of the keep-out's halo,
+             and ``core_rst_n`` beside it; the stamp pins on Metal2 over
+             the remaining span, lane i grouped, lanes 0 to 7 west to east,
+             with ``stamp_valid``, the markers and ``stamp_ready`` between
+             lanes 3 and 4
+east         the link pins on Metal3, below the macro row
+west         ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` on
+             Metal3, above the keep-out's halo
+north        none
+============ ================================================================
+
+The ingress sits along the south edge over the stamp pins. The crossbar,
+with the held beat, the arbiters and the occupancy copies, lies at the
+middle of the stamp span between the ingress and the channel mouths, so
+that only granted stamps cross the block, one way. The lifetime engine,
+output FIFO, register file and configuration decoder sit in the southeast,
+next to the link pins and below the macro row.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells take Metal1 rails, Metal5 straps across the standard-cell
+area and TopMetal1 straps, which are the block's supply pins. Nothing of
+the block uses TopMetal2. Rotated, each SRAM's Metal4 supply bars (4.42 um
+wide at a 17.68 um pitch) run horizontally, parallel to Metal5, so a Metal5
+strap would meet them only by chance. Each SRAM therefore gets a macro grid
+of TopMetal1 straps crossing its bars, with stacked vias down to Metal4. The
+strap pitch is under the 47 um width of the band next to the pin edge,
+where only the periphery VDD! bars lie, so every SRAM has a VDD strap over
+that band. The static drop is judged from the feed points where the chip's
+TopMetal2 grid crosses the TopMetal1 straps, at the pitch that the
+integration notes state, against the limit of 2% per rail.
+
+Clocking
+~~~~~~~~
+
+``core_clk`` enters at its pin on the south edge. Its trunk runs east on
+Metal5 below the macro row and up each channel on Metal4, at double width
+and double spacing from the root to the last buffer level. Leaf nets route
+freely. ``link_clk`` has a short trunk of its own in the southeast. A script
+reports every trunk net's layers and width, and it must be clean. Cell pins
+are on Metal1, so a trunk net's via stack from a pin up to Metal4, with its
+landing shapes, is pin access. Any other wire of a trunk net below Metal4 or
+above Metal5, or narrower than double width, fails the report. Skew
+(at most 0.6 ns) and insertion delay (at most 2.7 ns) are measured over
+every sink, SRAM clock pins included. The SRAM clock pins are balanced with
+the flops, with a lead of 0.1 ns at most.
+
+Signals route on Metal1 to Metal5 and may use TopMetal1.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The first estimate takes about 0.55 mm2 of standard cells and 1.205 mm2 of
+SRAM (8 x 685.49 x 219.77 um), 1.755 mm2 together. At 52% this needs
+3.375 mm2 of core outside the keep-out and halo. The keep-out is 1/12 of a
+W x H outline, and the halo adds 20 um strips along its two inner edges, so
+for W = 2H the free area is about 1.833 H^2 - 16.7 H um2, which gives about
+2,730 x 1,365 um. The keep-out is then about 683 x 455 um (703 x 475 um
+with its halo). The macro row is 4 x (2 x 219.77 + 120) + 3 x 20 =
+2,298 um wide and 685.49 um tall, so its south edge lies about 670 um above
+the south edge, clear of the halo by about 195 um, and its west end at
+about 420 um, above the keep-out.
+
+Channel width
+~~~~~~~~~~~~~
+
+A channel is 120 x 685.49 um, 0.082 mm2. It holds two bank pipelines of
+about 15,000 um2 of cells each (186 flops each before the scan swap, about
+2,700 um2 more after it) and the hold buffers of two SRAMs, about 175 pins
+at one delay cell of about 15 um2 each, some 38,000 um2 together. That is
+about 46% of the channel, under the block's 52%, and leaves room along the
+685 um pin edges for the Metal4 clock trunk and for the SRAM pins, about 88
+switching inputs and 32 outputs per macro.
+
+Throughput
+~~~~~~~~~~
+
+The allocation model (uniform random pixels, one held beat with a skid,
+four grants per bank a cycle, one dequeue a cycle, free slots including that
+cycle's dequeue) gives these sustained updates a cycle. The first column is
+the design as built. The others show why it is built so: a free count taken
+from a register, one grant per bank and two grants per bank.
+
+===== ======= ================== =========== ==========
+depth as      registered free    one grant   two grants
+      built   count
+===== ======= ================== =========== ==========
+4     5.61    5.07               3.08        5.06
+5     6.00    5.61               3.08        5.19
+6     6.28    6.00               3.08        5.25
+7     6.49    6.28               3.08        5.28
+8     6.65    6.49               3.08        5.28
+9     6.78    6.65               3.08        5.29
+10    6.89    6.78               3.08        5.29
+11    6.98    6.89               3.08        5.29
+12    7.06    6.98               3.08        5.29
+13    7.13    7.06               3.08        5.29
+14    7.18    7.13               3.08        5.29
+15    7.23    7.18               3.08        5.29
+16    7.28    7.23               3.08        5.29
+===== ======= ================== =========== ==========
+
+These agree with the planned figures of 5.6, 6.7 and 7.3 at depths 4, 8
+and 16 (5.1, 6.5 and 7.2 with a registered free count, 3.1 for one grant and
+5.3 for two). Conflict-free beats give 8.0 at every depth. The floor of 6.0
+is met from depth 5, with no margin there, so ``QUEUE_DEPTH`` is set
+between 7 and 16 to come nearest the planned cell count. Depths 4 to 6 are
+accepted only for size. The testbench prints
+``FIGURE sustained_updates_per_cycle``,
+``FIGURE conflict_free_updates_per_cycle`` and ``FIGURE frame_end_cycles``,
+which the limits of the specification hold to at least 6.0, at least 8.0 and at most
+8,399.
+
+The depth is set to 7, the smallest depth inside that range. With every
+enabled register group gated, synthesis gives 27,235 cells at depth 7,
+29,833 at depth 10 and 30,712 at depth 12, and layout adds about 7,600
+(hold and repair buffers, clock trees and ties), so depth 7 already places
+about 35,400 cells, the nearest to the planned 32,000. The design is not
+padded or cut to reach the size.
+
+Pass length
+~~~~~~~~~~~
+
+With ``link_out_ready`` high and no register reads, ``stamp_ready`` is low
+after a frame-end beat for the drain, the pass and one cycle:
+
+======================================================= =====================
+part                                                    cycles
+======================================================= =====================
+drain: four beats of 8 stamps for one bank behind a     at most
+full queue, one dequeue a cycle, then three pipeline    32 + ``QUEUE_DEPTH``
+cycles                                                  + 3
+bins: 256 pixels x 32                                   8,192
+engine latency: read, running count, normalization,     49
+14 quotient stages, table, weight, sums, last pixel's
+division, result and status words
+total, frame-end beat to ``stamp_ready`` high           at most
+                                                        8,276 + ``QUEUE_DEPTH``
+======================================================= =====================
+
+This gives 8,280, 8,284 and 8,292 cycles at depths 4, 8 and 16, against the
+limit of 8,400.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At the aged slow corner the late derate on cell delays is 1.05 x 1.07 =
+1.1235, nets 1.05, early 0.95. The period is 8.695 ns and the setup
+uncertainty 0.26 ns. Figures that rest on the SRAM's Liberty are estimates.
+
+======================= =======================================================
+path                    budget
+======================= =======================================================
+SRAM read into ``rd_q`` estimate: clock to output 6.62 to 6.69 ns at the loads
+                        that matter, x 1.1235 = 7.44 to 7.52 ns, plus scan flop
+                        setup 0.22 to 0.32 ns, uncertainty 0.26 ns and clock
+                        variation 0.1 ns, leaves 0.5 to 0.67 ns (0.3 ns at the
+                        pin's largest load). ``rd_q`` sits against the pins
+SRAM input hold         estimate: 0.6 to 0.9 ns of hold at the slow corner
+                        against about 0.35 ns of clock to output, so about
+                        0.45 ns of delay on each of about 700 input pins,
+                        budgeted in cells and in channel area
+crossbar                held beat, arbiters and occupancy copies together, so
+                        the release loop to ``stamp_ready`` closes locally.
+                        Arbitration and slot muxes, then up to 1.6 mm of
+                        repeated wire (0.4 to 0.55 ns a mm aged) to the
+                        farthest queue, plus about 0.35 ns of clock variation
+                        between branches, about 6 ns
+forwarding loop         forward mux, 16-bit increment, saturate and merge mux,
+                        with ``rd_q`` up to 340 um away along the macro edge,
+                        about 4 ns
+divider stage           25-bit compare and subtract, one quotient bit a stage,
+                        which must use a fast adder
+stamp ports             3.5 ns outside, 5.2 ns inside, with the first register
+                        next to the pin; ``stamp_ready`` leaves a register
+link ports              9 ns outside on the 20 ns ``link_clk``
+crossings               every path between the clocks bounded to 8.695 ns
+                        without clock latency, hold not checked
+======================= =======================================================
