@@ -197,9 +197,9 @@ case                               outcome
 ``core_rst_n`` against             ``link_cfg_ready`` falls when the link side sees the
 configuration words                reset, within three ``link_clk`` cycles. A write that
                                    completes before that is lost. A read that completes
-                                   before that is answered with an error response. The
-                                   decoder keeps its place in a packet, so a packet split by
-                                   the reset completes after it.
+                                   before that is answered with an error response. A write
+                                   packet whose header was taken before the reset is dropped
+                                   up to its last word, so no transaction spans the reset.
 ``core_rst_n`` against             ``link_out_valid`` falls at the first link edge after the
 ``link_out``                       link side sees the reset. A word offered at that edge
                                    transfers if ``link_out_ready`` is high, else it is lost.

@@ -112,6 +112,12 @@ module cfg_decoder (
         end
       endcase
     end
+
+    // Drop the rest of a write whose header came before a core reset, so
+    // that no transaction spans the reset
+    if (core_rst_seen && (packet_state == PACKET_DATA)) begin
+      packet_state_next = PACKET_DROP;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
