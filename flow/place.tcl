@@ -65,6 +65,11 @@ estimate_parasitics -placement
 report_stage global_place
 write_db $stage_dir/${design}_global.odb
 
+# Buffer every switching port
+# Each input then meets one buffer before its logic and each output is driven
+# by one. Ports held by case analysis are skipped.
+buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
+
 # Repair drive, slew and the scan enable tree
 repair_design -case_ports -max_utilization $::env(MAX_UTILIZATION)
 estimate_parasitics -placement

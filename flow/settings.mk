@@ -5,18 +5,27 @@ export DESIGN_NAME ?= flim_engine
 export FLOW_BUILD ?= build/$(DESIGN_NAME)
 export LAYOUT_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE ?= constraints/func.sdc
-export FLOW_THREADS ?= 4
+export FLOW_THREADS ?= 8
 
 # Kit views
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export TECH_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export CELL_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout takes the technology and cell LEF of the kit's flow platform,
+# which sign-off reads the layout with. Its via rules have other names and
+# enclosures than the library's own LEF.
+export KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
 export SRAM_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
 export SRAM_LEF ?= $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MASTER).lef
 export SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 export FAST_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export TYP_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+export CELL_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS = $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export LAYER_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
@@ -27,7 +36,9 @@ export CORE_MARGIN = 10.0
 export KEEPOUT_HALO = 20.0
 export MACRO_CHANNEL = 120.0
 export MACRO_PAIR_GAP = 20.0
-export MACRO_ROW_HALO = 2.0
+# Rows stop 3 um short of the SRAMs, so that the cells' n-well stays 1.8 um
+# from the SRAMs' own (rule NW.b1); 2 um left 1.57 um at some edges.
+export MACRO_ROW_HALO = 3.0
 export CHANNEL_MOUTH_DEPTH = 40.0
 export SOUTH_PIN_LAYER = Metal2
 export SIDE_PIN_LAYER = Metal3
@@ -55,3 +66,32 @@ export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export PLACE_DENSITY = 0.62
 export SETUP_MARGIN = 0.0
 export MAX_UTILIZATION = 80
+
+# Clock tree
+# Clusters of eight at most, for the library's fanout limit; a skew bound
+# under the 0.6 ns limit leaves room for routing.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45 -apply_ndr none
+export TRUNK_NDR = build/grade/trunk_ndr.tcl
+export TRUNK_LAYERS = Metal4-Metal5
+export CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export SRAM_CLOCK_BUFFER = sg13g2_buf_2
+export SRAM_CLOCK_LEAD = 0.05
+export HOLD_MARGIN = 0.1
+# Sign-off extracts the slow corner at 1.12 times the nominal wire RC
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
+# Routing
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export ROUTE_SETUP_GATE = 0.2
+export ROUTE_ITERATIONS = 64
+export ROUTE_SEED = 0
+export ROUTE_ROUNDS = 3
+
+# ECO
+export ECO_HOLD_MARGIN = 0.02
+
+# Final
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export VIEW_CORNERS = slow typ fast

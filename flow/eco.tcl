@@ -1,0 +1,57 @@
+# ECO stage on the routed database
+
+set stage_dir $::env(STAGE_DIR)
+set design $::env(DESIGN_NAME)
+file mkdir $stage_dir
+set_thread_count $::env(FLOW_THREADS)
+source flow/common.tcl
+
+read_stage $::env(ROUTED_ODB)
+read_propagated_sdc
+set_stage_layers
+set_extraction_rules_file $::env(RCX_RULES)
+
+# Count what the extracted layout still misses
+proc eco_violations {} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set limits [limit_violations]
+    puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, load and fanout violations" $setup $hold $limits]
+    return [expr {($setup < 0) + ($hold < $::env(ECO_HOLD_MARGIN)) + ($limits > 0)}]
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_corners eco_before
+set misses [eco_violations]
+
+# Repair the last violations on the routed design
+# The touched nets lose their wires and are routed again from new guides,
+# while every other net keeps its wiring.
+if {$misses > 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    repair_limits
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+        -or_seed $::env(ROUTE_SEED) -verbose 1
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+    if {$antennas > 0} {
+        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+        check_placement
+        detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -or_seed $::env(ROUTE_SEED) -verbose 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    report_corners eco_after
+    eco_violations
+    puts "eco: [check_antennas] antenna violations, [detailed_route_num_drvs] router violations"
+} else {
+    puts "eco: nothing to repair"
+}
+
+global_connect
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def

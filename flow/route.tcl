@@ -1,0 +1,69 @@
+# Routing stage
+
+set stage_dir $::env(STAGE_DIR)
+set design $::env(DESIGN_NAME)
+file mkdir $stage_dir
+set_thread_count $::env(FLOW_THREADS)
+source flow/common.tcl
+
+read_stage $::env(CTS_ODB)
+read_propagated_sdc
+set_stage_layers
+
+# Route globally; an overflow stops the stage
+global_route -congestion_report_file $stage_dir/congestion.rpt
+puts "route: global route without overflow"
+estimate_parasitics -global_routing
+report_clock_sinks global_route
+report_corners global_route
+
+# Repair on the global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_limits
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners global_route_repair
+
+# Repair antennas with diodes, keeping a margin below the ratios
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement
+estimate_parasitics -global_routing
+
+# Route in detail only with timing nearly met
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < -$::env(ROUTE_SETUP_GATE)} {
+    error [format "route: setup slack %.3f ns on the global routes, beyond the %.3f ns gate" \
+               $setup_slack $::env(ROUTE_SETUP_GATE)]
+}
+
+# Route again from the standing wires while violations are left
+proc route_in_detail {} {
+    for {set round 1} {$round <= $::env(ROUTE_ROUNDS)} {incr round} {
+        detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -or_seed $::env(ROUTE_SEED) -verbose 1
+        set violations [detailed_route_num_drvs]
+        puts "route: round $round left $violations router violations"
+        if {$violations == 0} { break }
+    }
+    return $violations
+}
+route_in_detail
+
+# Repair the antennas that the routes left and route those nets again
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+if {$antennas > 0} {
+    puts "route: $antennas antenna violations after detailed routing, repairing"
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    check_placement
+    route_in_detail
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+}
+puts "route: $antennas antenna violations"
+puts "route: [detailed_route_num_drvs] router violations"
+
+global_connect
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
