@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow. A run that decided something has a record
+beside this file. Slack figures are at the aged slow corner unless a column
+says otherwise. Figures before clock tree synthesis use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - p1
+     - 38b35f7 (QUEUE_DEPTH 8)
+     - detailed placement
+     - +0.611
+     - 0.000
+     - not timed
+     - 31 gcell edges over adjusted capacity (estimate)
+     - not run
+     - 537,202 + 1,205,201 SRAM
+     - 34,341 synthesized
+
+   * - r1
+     - 7853937 (QUEUE_DEPTH 7, gated RTL)
+     - final (routed, filled, GDS)
+     - +0.459 (sign-off, extracted)
+     - 0.000
+     - +0.096 (fast corner)
+     - none
+     - 0 router markers, kit DRC clean
+     - 626,110 + 1,205,201 SRAM
+     - 35,555 placed
+
+Records
+-------
+
+* ``p1_first_placement.rst``: the first placement on the designed floorplan.
+* ``r1_first_full_pass.rst``: clock trees, routing and GDS, and the first
+  sign-off groups on the layout.
