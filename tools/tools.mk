@@ -46,6 +46,11 @@ SYNTH_STATS_CMD = python3 tools/netlist_stats.py $(SYNTH_DIR)/$(TOP).v \
   --clock-gate $(CLOCK_GATE) --max-tie-fanout $(SYNTH_TIE_FANOUT)
 
 SYNTH_SETTINGS = $(TOOL_VERSIONS) $(SYNTH_CMD) $(SYNTH_TIE_CMD) $(SYNTH_STATS_CMD)
+SYNTH_SCRIPTS  = tools/synth.tcl tools/split_ties.py tools/netlist_stats.py
+
+# Log lines that make prints after synthesis: the estimate with layout
+# wires, the kept registers and the tie split
+SYNTH_LOG_SUMMARY = grep -h 'FLOW-040\|SEQ-011\|split_ties' $(SYNTH_DIR)/synth.log || true
 
 # Equivalence
 EQUIV_THREADS ?= 4
@@ -59,9 +64,17 @@ EQUIV_CMD = python3 tools/eqcheck_run.py \
   --synth "$(SYNTH)" --equiv "$(EQUIV)" --out $(EQUIV_DIR)/run
 
 EQUIV_SETTINGS = $(TOOL_VERSIONS) $(EQUIV_CMD)
+EQUIV_SCRIPTS  = tools/eqcheck_run.py
 
 # Simulation
 SIM_SEED ?= 1
 
 BENCH_CMD = python3 tools/bench_run.py --design $(DESIGN_JSON) --sim "$(SIM)" \
   --seed $(SIM_SEED) --out $(BENCH_DIR)
+
+# One simulator run of a file list: files, top, seed
+sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# Layout
+# The stage scripts source the hooks for the router's own commands.
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
