@@ -1,5 +1,9 @@
 # Project checks of the layout, the clock tree and the netlists
 
+ifeq ($(origin sim_run),undefined)
+include tools/tools.mk
+endif
+
 CHECKS_DIR    ?= build/checks
 CHECK_LAYOUT  ?= build/flim_engine
 CHECK_THREADS ?= 2
@@ -105,7 +109,7 @@ XCHECK_SEED ?= 1
 define reset_xcheck_run
 	@mkdir -p $(2)
 	printf '%s\n' $(1) scripts/reset_xcheck/tb_reset_xcheck.sv > $(2)/files.f
-	$(SIM) sim -f $(2)/files.f --top tb_reset_xcheck --seed $(XCHECK_SEED) > $(2)/sim.log 2>&1; status=$$?; \
+	$(call sim_run,$(2)/files.f,tb_reset_xcheck,$(XCHECK_SEED)) > $(2)/sim.log 2>&1; status=$$?; \
 	  grep 'reset_xcheck' $(2)/sim.log | head -20; \
 	  grep -q 'reset_xcheck: PASS' $(2)/sim.log && test $$status -eq 0
 endef
@@ -118,7 +122,7 @@ SELFTEST_DIR ?= $(CHECKS_DIR)/selftest
 
 define expect_failure
 	@echo "selftest: $(1)"
-	@if $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
 	  cat $(SELFTEST_DIR)/$(1).log; echo "selftest: FAIL $(1) passed a bad input"; exit 1; fi
 	@grep -q -- '$(3)' $(SELFTEST_DIR)/$(1).log || \
 	  (cat $(SELFTEST_DIR)/$(1).log; echo "selftest: FAIL $(1) failed, but not on '$(3)'"; exit 1)
