@@ -1,5 +1,8 @@
 # Shared stage set-up and reports
 
+# Load the router's own commands
+source $::env(PNR_HOOKS)
+
 # Read the kit at the slow and fast corners, then a saved stage
 proc read_stage {odb} {
     define_corners slow fast
@@ -83,26 +86,106 @@ proc clock_network_nets {} {
     return $nets
 }
 
-# Pick the trunk nets: clock nets whose loads are all tree buffers or inverters
-# Antenna diodes are no loads of the tree.
+# Pick the trunk nets: clock nets that drive a tree buffer or inverter
+# A net whose loads are only flops, SRAM clock pins and clock gates belongs
+# to the last buffer level and routes freely. Antenna diodes are no loads.
 proc clock_trunk_nets {} {
     set trunks {}
     foreach net [clock_network_nets] {
-        set trunk 1
-        set loads 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
-            set master [[[$iterm getInst] getMaster] getName]
-            if {$master eq $::env(ANTENNA_DIODE)} { continue }
-            incr loads
-            if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-                set trunk 0
+            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend trunks $net
                 break
             }
         }
-        if {$trunk && $loads} { lappend trunks $net }
     }
     return $trunks
+}
+
+# Give the tapered trunk-layer paths of every ruled net the rule's width
+# The router draws a ruled net at the default width wherever it passes over
+# one of its pins, on Metal4 and Metal5 too. Those paths get the rule back,
+# and the caller routes again to clear what the wider metal touches.
+proc widen_trunk_tapers {layer_range} {
+    set tech [ord::get_db_tech]
+    lassign [split $layer_range -] low high
+    set low [[$tech findLayer $low] getRoutingLevel]
+    set high [[$tech findLayer $high] getRoutingLevel]
+    set widened 0
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        set wire [$net getWire]
+        if {$rule eq "NULL" || $wire eq "NULL"} { continue }
+
+        # Read the wire as a list of encoder steps
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set steps {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            switch -- $op \
+                $odb::dbWireDecoder_PATH { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] } \
+                $odb::dbWireDecoder_RULE { lappend steps [list rule [$decoder getRule]] } \
+                $odb::dbWireDecoder_POINT { lappend steps [list point {*}[$decoder getPoint]] } \
+                $odb::dbWireDecoder_POINT_EXT { lappend steps [list point {*}[$decoder getPoint_ext]] } \
+                $odb::dbWireDecoder_TECH_VIA { lappend steps [list tech_via [$decoder getTechVia]] } \
+                $odb::dbWireDecoder_VIA { lappend steps [list via [$decoder getVia]] } \
+                $odb::dbWireDecoder_RECT { lappend steps [list rect {*}[$decoder getRect]] } \
+                $odb::dbWireDecoder_ITERM { lappend steps [list iterm [$decoder getITerm]] } \
+                $odb::dbWireDecoder_BTERM { lappend steps [list bterm [$decoder getBTerm]] } \
+                default { error "widen: net [$net getName] has a wire step $op that is not rewritten" }
+        }
+
+        # Give each path its rule, the trunk layers' tapered ones included
+        set changed 0
+        for {set index 0} {$index < [llength $steps]} {incr index} {
+            lassign [lindex $steps $index] kind layer type
+            if {$kind ne "path"} { continue }
+            lassign [lindex $steps [expr {$index + 1}]] next layer_rule
+            if {$next eq "rule"} {
+                lset steps $index [list path $layer $type $layer_rule]
+            } elseif {[$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+                lset steps $index [list path $layer $type [$rule getLayerRule $layer]]
+                incr changed
+            }
+        }
+        if {!$changed} { continue }
+
+        # Write the wire again from the steps
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        foreach step $steps {
+            set values [lrange $step 1 end]
+            switch -- [lindex $step 0] {
+                path { $encoder newPath {*}$values }
+                point { $encoder addPoint {*}$values }
+                tech_via { $encoder addTechVia {*}$values }
+                via { $encoder addVia {*}$values }
+                rect { $encoder addRect {*}$values }
+                iterm { $encoder addITerm {*}$values }
+                bterm { $encoder addBTerm {*}$values }
+            }
+        }
+        $encoder end
+        incr widened $changed
+    }
+    puts "widen: $widened tapered paths on $layer_range given the rule's width"
+    return $widened
+}
+
+# Widen the tapered trunk paths and repair the route around them
+# The wider metal can crowd a neighbour. The repair may taper a rerouted
+# trunk again, so the widening is repeated until nothing is left of either.
+proc widen_trunks_in_detail {} {
+    for {set round 1} {$round <= 4} {incr round} {
+        if {[widen_trunk_tapers $::env(TRUNK_LAYERS)] == 0} { return }
+        detailed_route -check_only -output_drc $::stage_dir/drc.rpt
+        set violations [detailed_route_num_drvs]
+        puts "widen: round $round left $violations router violations"
+        if {$violations == 0} { return }
+        detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -or_seed $::env(ROUTE_SEED) -verbose 1
+    }
 }
 
 # Report setup and hold at both corners

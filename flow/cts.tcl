@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # The fanout limit of the library binds the tree too, so clusters hold at
 # most eight sinks. The skew bound keeps the builder from spending skew on
 # timing, and the SRAM clock pins are balanced with the flops.
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+build_clock_trees $::env(CTS_SKEW_BOUND) {*}$::env(CTS_ARGS)
 
 # Give a clock with too few sinks for a tree its own buffer
 foreach clock {core_clk link_clk} {
@@ -39,7 +39,7 @@ proc rule_trunks {} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         lappend names [$net getName]
     }
-    set_net_routing -layers $::env(TRUNK_LAYERS) [get_nets $names]
+    hold_trunk_layers [get_nets $names] $::env(TRUNK_LAYERS)
     return $names
 }
 

@@ -9,7 +9,7 @@ source flow/common.tcl
 read_stage $::env(ROUTED_ODB)
 read_propagated_sdc
 set_stage_layers
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 
 # Count what the extracted layout still misses
 proc eco_violations {} {
@@ -20,7 +20,7 @@ proc eco_violations {} {
     return [expr {($setup < 0) + ($hold < $::env(ECO_HOLD_MARGIN)) + ($limits > 0)}]
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_for_timing $::env(RCX_RULES)
 report_corners eco_before
 set misses [eco_violations]
 
@@ -44,7 +44,8 @@ if {$misses > 0} {
         detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
             -or_seed $::env(ROUTE_SEED) -verbose 1
     }
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    widen_trunks_in_detail
+    extract_for_timing $::env(RCX_RULES)
     report_corners eco_after
     eco_violations
     puts "eco: [check_antennas] antenna violations, [detailed_route_num_drvs] router violations"

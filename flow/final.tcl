@@ -8,7 +8,7 @@ source flow/common.tcl
 
 read_stage $::env(ECO_ODB)
 read_propagated_sdc
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 
 # Fill the rows with plain fill cells
 # Decap cells break the kit's Metal1 rule M1.b, so none are used.

@@ -32,7 +32,7 @@ VIEW_LIBS_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$
 KIT_SETTINGS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC) $(DONT_USE_CELLS)
 LAYER_SETTINGS = $(SIGNAL_LAYERS) $(TRUNK_LAYERS) $(LAYER_ADJUSTMENTS)
 LIMIT_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN)
-CTS_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(CTS_ARGS) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_BUFFER) \
+CTS_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(CTS_ARGS) $(CTS_SKEW_BOUND) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_BUFFER) \
   $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION)
 ROUTE_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION) \
   $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(ROUTE_SETUP_GATE) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(ROUTE_ROUNDS)
@@ -76,11 +76,14 @@ $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/plan.tcl $(LAYOUT_NETLIST) flow/floorplan.tcl
 	  $(PNR) -exit flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || (tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl
+$(PLACE_ODB): $(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl $(PNR_HOOKS)
 	mkdir -p $(@D)
 	FLOORPLAN_ODB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(PNR) -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || (tail -40 $(PLACE_DIR)/place.log; exit 1)
+
+$(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(DESIGN_NAME).v: $(PLACE_ODB)
+	test -s $@
 
 # Picture of the placed layout
 $(PLACE_DIR)/layout.png: $(PLACE_ODB) flow/picture.tcl
@@ -94,28 +97,28 @@ SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/grade/*.tcl)
 
 # Clock trees, then setup and hold repair with the trees
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_ODB) $(TRUNK_NDR)
-	$(call input_hash,$(PLACE_ODB) $(TRUNK_NDR) $(SDC_INPUTS) flow/cts.tcl flow/common.tcl,$(CTS_SETTINGS))
+	$(call input_hash,$(PLACE_ODB) $(TRUNK_NDR) $(SDC_INPUTS) flow/cts.tcl flow/common.tcl $(PNR_HOOKS),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
 	$(call run_stage,cts,$(CTS_DIR),PLACED_ODB=$(PLACE_ODB))
 
 # Global route, antenna repair and detailed route
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_ODB)
-	$(call input_hash,$(CTS_ODB) $(SDC_INPUTS) flow/route.tcl flow/common.tcl,$(ROUTE_SETTINGS))
+	$(call input_hash,$(CTS_ODB) $(SDC_INPUTS) flow/route.tcl flow/common.tcl $(PNR_HOOKS),$(ROUTE_SETTINGS))
 
 $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,route,$(ROUTE_DIR),CTS_ODB=$(CTS_ODB))
 
 # Scripted ECO on the routed database for the last violations
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_ODB)
-	$(call input_hash,$(ROUTE_ODB) $(SDC_INPUTS) flow/eco.tcl flow/common.tcl,$(ECO_SETTINGS))
+	$(call input_hash,$(ROUTE_ODB) $(SDC_INPUTS) flow/eco.tcl flow/common.tcl $(PNR_HOOKS),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha
 	$(call run_stage,eco,$(ECO_DIR),ROUTED_ODB=$(ROUTE_ODB))
 
 # Fill, final database, netlist, parasitics and constraints
 $(FINAL_DIR)/inputs.sha: FORCE | $(ECO_ODB)
-	$(call input_hash,$(ECO_ODB) $(SDC_INPUTS) flow/final.tcl flow/common.tcl,$(FINAL_SETTINGS))
+	$(call input_hash,$(ECO_ODB) $(SDC_INPUTS) flow/final.tcl flow/common.tcl $(PNR_HOOKS),$(FINAL_SETTINGS))
 
 $(FINAL_ODB): $(FINAL_DIR)/inputs.sha
 	$(call run_stage,final,$(FINAL_DIR),ECO_ODB=$(ECO_ODB))

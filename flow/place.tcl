@@ -4,6 +4,7 @@ set stage_dir $::env(STAGE_DIR)
 set design $::env(DESIGN_NAME)
 file mkdir $stage_dir
 set_thread_count $::env(FLOW_THREADS)
+source $::env(PNR_HOOKS)
 
 # Read the kit at the slow and fast corners
 define_corners slow fast
@@ -13,7 +14,18 @@ read_lef $::env(SRAM_LEF)
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(FLOORPLAN_ODB)
-read_sdc $::env(SDC_FILE)
+
+# Read the constraints and stop on any that matches nothing
+# The timer only warns of an object that is not found and drops the
+# constraint, so its warnings are collected from the read.
+tee -quiet -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+puts -nonewline $sdc_messages
+set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .* not found\.?$} $sdc_messages]
+if {[llength $unmatched]} {
+    error "place: [llength $unmatched] objects in the constraints match nothing"
+}
+puts "place: every object in the constraints matched"
+
 source $::env(LAYER_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -71,7 +83,7 @@ write_db $stage_dir/${design}_global.odb
 buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
 
 # Repair drive, slew and the scan enable tree
-repair_design -case_ports -max_utilization $::env(MAX_UTILIZATION)
+repair_design_with_case_ports -max_utilization $::env(MAX_UTILIZATION)
 estimate_parasitics -placement
 report_stage repair_design
 
@@ -102,3 +114,4 @@ if {[catch {global_route -allow_congestion -congestion_report_file $stage_dir/co
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v

@@ -61,6 +61,8 @@ if {$antennas > 0} {
     route_in_detail
     set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 }
+widen_trunks_in_detail
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "route: $antennas antenna violations"
 puts "route: [detailed_route_num_drvs] router violations"
 

@@ -70,7 +70,8 @@ export MAX_UTILIZATION = 80
 # Clock tree
 # Clusters of eight at most, for the library's fanout limit; a skew bound
 # under the 0.6 ns limit leaves room for routing.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45 -apply_ndr none
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none
+export CTS_SKEW_BOUND = 0.45
 export TRUNK_NDR = build/grade/trunk_ndr.tcl
 export TRUNK_LAYERS = Metal4-Metal5
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16

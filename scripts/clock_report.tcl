@@ -5,13 +5,16 @@ set skew_limit 0.6
 set insertion_limit 2.7
 set lead_limit 0.1
 
+# Inputs, by default the final layout's netlist and parasitics
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
 set corner $::env(CLOCK_CORNER)
-set netlist $::env(CLOCK_NETLIST)
-set sdc $::env(CLOCK_SDC)
-set top flim_engine
-if {[info exists ::env(CLOCK_TOP)]} { set top $::env(CLOCK_TOP) }
-set spef ""
-if {[info exists ::env(CLOCK_SPEF)]} { set spef $::env(CLOCK_SPEF) }
+set netlist [setting CLOCK_NETLIST build/flim_engine/final/flim_engine.v]
+set spef [setting CLOCK_SPEF [expr {[info exists ::env(CLOCK_NETLIST)] ? "none" : "build/flim_engine/final/flim_engine.spef"}]]
+set sdc [setting CLOCK_SDC constraints/func.sdc]
+set top [setting CLOCK_TOP flim_engine]
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set sram_pins 16
 if {[info exists ::env(CLOCK_SRAM_PINS)]} { set sram_pins $::env(CLOCK_SRAM_PINS) }
@@ -29,11 +32,14 @@ foreach lib $::env(CLOCK_LIBS) {
 if {![file readable $netlist]} { fail "no netlist $netlist" }
 read_verilog $netlist
 link_design $top
-if {$spef ne "" && [file readable $spef]} {
+# A netlist given without parasitics is timed without wires
+if {$spef eq "none"} {
+    puts "clock_report: $corner: no parasitics, wires are not counted"
+} elseif {[file readable $spef]} {
     puts "clock_report: $corner: parasitics from $spef"
     read_spef $spef
 } else {
-    puts "clock_report: $corner: no parasitics, wires are not counted"
+    fail "$corner: no parasitics $spef"
 }
 
 # Read the constraints with the tree in place
