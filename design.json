@@ -51,7 +51,8 @@
       "+test=backpressure +seed=7",
       "+test=core_reset +seed=8",
       "+test=link_reset +seed=9",
-      "+test=reset_sweep +seed=10"
+      "+test=reset_sweep +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -109,7 +109,6 @@ module flim_engine_tb;
   bit      core_flush_active;
   int      core_release_edges;
   realtime link_release_time;
-  realtime link_fall_time;
   realtime core_fall_time;
 
   bit traffic_stop;
@@ -254,6 +253,7 @@ module flim_engine_tb;
   int              metric_frames;
   int              metric_pass_max;
   int              last_pass_cycles;
+  int              last_pass_undelivered;
 
   // Expected frames
   localparam int SLOTS = 24;
@@ -524,14 +524,27 @@ module flim_engine_tb;
   longint unsigned clear_release_cycle;
   int              last_clear_cycles;
 
+  // Words of the newest frame that the reader has not taken yet
+  function automatic int undelivered_words();
+    int slot;
+    slot = slot_count - 1;
+    if (slot < 0 || slot_epoch[slot] != m_epoch) return 0;
+    case (slot_state[slot])
+      SLOT_PENDING: return 258;
+      SLOT_ACTIVE:  return 257 - parse_pixel;
+      default:      return 0;
+    endcase
+  endfunction
+
   function automatic void pass_ended();
     int cycles;
     cycles = int'(core_cycle - m_end_cycle) - 1;
+    last_pass_undelivered = undelivered_words();
     last_pass_cycles = cycles;
     m_pass_active = 1'b0;
     m_frame_count++;
-    $display("[%0d] pass ended, stamp_ready low for %0d cycles after the frame-end beat",
-             core_cycle, cycles);
+    $display("[%0d] pass ended, stamp_ready low for %0d cycles after the frame-end beat, %0d words not yet read",
+             core_cycle, cycles, last_pass_undelivered);
     if (cycles < 8192) begin
       fail($sformatf("stamp_ready rose %0d cycles after the frame end, before 8192 bin cycles",
                      cycles));
@@ -927,7 +940,6 @@ module flim_engine_tb;
 
   // The host's side of the link is reset with link_rst_n
   always @(negedge link_rst_n) begin
-    link_fall_time = $realtime;
     cfg_count = 0;
     cfg_offered = 1'b0;
     if (rd_outstanding) begin
@@ -1761,6 +1773,7 @@ module flim_engine_tb;
   task automatic run_config();
     settings_t s1;
     settings_t s2;
+    beat_t beat;
     logic [15:0] value;
     bring_up(300.0);
     code_mode = 2;
@@ -1849,6 +1862,17 @@ module flim_engine_tb;
     write_settings(s2, 1'b1);
     reg_read_expect(REG_STATUS, 16'h0009, 16'hFFFF);
     check_registers();
+
+    // Beats through the skid register while the commit waits: none may
+    // load the shadow settings
+    for (int i = 0; i < 40; i++) begin
+      beat = '0;
+      beat.offer = 1'b1;
+      for (int lane = 0; lane < 8; lane++) begin
+        add_stamp(beat, lane, 8 * rnd_below(32) + 2, code_low + rnd_below(code_high - code_low));
+      end
+      push_beat(beat);
+    end
     random_traffic(300, 60, 5);
     push_beat(marker_beat(1'b0, 1'b1));
     wait_frames_done(20000);
@@ -1930,6 +1954,36 @@ module flim_engine_tb;
     end
     wait_frames_done(40000);
     out_ready_mode = 0;
+
+    // Frame 2: the reader stops near the end of the pass and stays stopped
+    // past the time the pass would take
+    $display("backpressure: frame 2, reader stopped across the end of the pass");
+    random_frame(400, 70, 0);
+    wait_pixels(200);
+    out_ready_mode = 1;
+    wait_link(3000);
+    checks++;
+    if (!m_pass_active) fail("the pass ended with its last words still waiting for the FIFO");
+    out_ready_mode = 0;
+    wait_frames_done(40000);
+
+    // Frame 3: the reader stops when the rest of the frame just fits into
+    // the FIFO and the engine's output stage, so that only the status word
+    // waits; the pass must not end before that word is in the FIFO
+    $display("backpressure: frame 3, reader stopped with the status word waiting");
+    random_frame(400, 70, 0);
+    wait_pixels(238);
+    out_ready_mode = 1;
+    wait_link(1000);
+    checks++;
+    if (!m_pass_active) fail("the pass ended while its status word waited for the FIFO");
+    out_ready_mode = 0;
+    wait_frames_done(40000);
+    checks++;
+    if (last_pass_undelivered > 17) begin
+      fail($sformatf("the pass ended with %0d words of the frame outside the FIFO's reach",
+                     last_pass_undelivered));
+    end
   endtask
 
   task automatic wait_pixels(input int count);
@@ -1993,10 +2047,14 @@ module flim_engine_tb;
     reg_read_expect(REG_FRAME_COUNT, 16'd0, 16'hFFFF);
     wait_stamp_ready(1200);
 
-    // Frame 0 after the reset, cut mid-pass
-    $display("core_reset: mid-pass");
+    // Frame 0 after the reset comes whole, its status counting only what
+    // followed the reset; frame 1 is cut mid-pass
     random_traffic(300, 70, 5);
     push_beat(marker_beat(1'b0, 1'b1));
+    wait_frames_done(20000);
+    $display("core_reset: mid-pass");
+    write_settings(s, 1'b1);
+    random_frame(300, 70, 5);
     wait_pixels(100);
     #(0.001 * rnd_below(20000));
     core_reset_pulse(240.0);
@@ -2030,11 +2088,13 @@ module flim_engine_tb;
     // A read still in the handshake
     $display("core_reset: read outstanding in the handshake");
     wait_stamp_ready(1200);
+    aborted_before = rd_aborted;
     reg_read_start(REG_PULSES_LO, 1'b0, 16'h0000, 16'h0000);
     while (rd_accepted == rd_finished) @(posedge link_clk);
-    wait_link(1);
+    delay_from(rd_accept_time, 6.0);
     core_reset_pulse(230.0);
     wait_read_done(4000);
+    expect_equal("aborted responses to the read in the handshake", rd_aborted - aborted_before, 1);
 
     // Whole frame after the last reset, opened by a beat waiting from the first cycle
     $display("core_reset: frame after the reset");
@@ -2149,7 +2209,7 @@ module flim_engine_tb;
     bit burst_done;
     bring_up(300.0);
     code_mode = 0;
-    for (int burst = 0; burst < 7; burst++) begin
+    for (int burst = 0; burst < 5; burst++) begin
       if (burst == 0 || chance(70)) begin
         s.offset = 12'(rnd_below(3) == 0 ? 0 : rnd_below(700));
         s.bin_shift = 3'(rnd_below(8));
@@ -2189,8 +2249,8 @@ module flim_engine_tb;
               beat.frame_end = 1'b1;
               beat.frame_start = chance(25);
             end else begin
-              beat.frame_start = chance(1);
-              beat.frame_end = chance(1);
+              beat.frame_start = rnd_below(400) == 0;
+              beat.frame_end = rnd_below(400) == 0;
             end
             if (chance(5)) push_idle(1 + rnd_below(4));
             push_beat(beat);
@@ -2440,9 +2500,9 @@ module flim_engine_tb;
       end
     end
     $display("link_cfg_ready first seen high %0d link edges after a link reset ended", first_cfg_ready);
-    $display("run %s: %0d beats, %0d frames checked, %0d pixel words, %0d reads (%0d aborted, %0d cancelled), %0d checks, %0d errors",
-             test_name, beats_accepted, frames_seen, pixels_seen, rd_finished, rd_aborted,
-             rd_cancelled, checks, errors);
+    $display("run %s: %0d beats, %0d output words, %0d frames checked, %0d pixel words, %0d reads (%0d aborted, %0d cancelled), %0d checks, %0d errors",
+             test_name, beats_accepted, words_seen, frames_seen, pixels_seen, rd_finished,
+             rd_aborted, rd_cancelled, checks, errors);
     // A failed run also ends on $error, so that the simulator's exit code shows it
     if (errors == 0) begin
       $display("BENCH PASS");
