@@ -95,8 +95,12 @@ include scripts/checks.mk
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/early
 
+# Sign-off run, then the project's own checks on the same layout
 signoff: final
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_LAYOUT=$(BUILD) || status=1; \
+	exit $$status
 
 # Continuous integration
 # CI builds in a root of its own, so that it never touches a layout that is

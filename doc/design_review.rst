@@ -60,7 +60,7 @@ The testbench runs are named by their plusargs (for example ``test=markers``).
      - Either reset clears the transaction state through its synchronized
        copy, every accepted read gets one response, frames start with a
        header, and a link reset drops the rest of a frame.
-     - ``test=reset_core``, ``test=reset_link``, ``test=reset_min``.
+     - ``test=core_reset``, ``test=link_reset``, ``test=reset_sweep``.
    * - R6
      - medium
      - A second start inside a frame reloads the shadow settings, an end
@@ -116,14 +116,14 @@ The testbench runs are named by their plusargs (for example ``test=markers``).
      - Each side clears its pointer, request and acknowledge only while it
        is blocked and sees the other side blocked. The minimum reset length
        covers the sequence.
-     - ``test=reset_min``, ``test=reset_core``.
+     - ``test=reset_sweep``, ``test=core_reset``.
    * - S2
      - high
      - A read aborted by a core reset has nowhere to get its error
        response from, and the two-bit type has no code for it.
      - The decoder keeps the outstanding read in link flops and sends the
        error response itself. The error is a bit of the register response.
-     - ``test=reset_core``.
+     - ``test=core_reset``.
    * - S3
      - medium
      - A frame start between two related register writes measures the

@@ -90,6 +90,16 @@ from the previous status word, or from the core reset, up to the frame-end
 beat, so stamps discarded between frames are counted in the next status word.
 A response with the aborted or unmapped bit set carries data 0.
 
+Status bit 3 belongs to the frame whose end beat also carried a start, so
+the next frame opens as soon as this pass ends. The frame number of a
+header is FRAME_COUNT at the start of the pass, which counts every pass
+since the core reset, also the passes whose words a link reset dropped, so
+a gap in the frame numbers shows a dropped frame. A link reset also loses
+the words of earlier frames that are still in the FIFO.
+
+After ``core_rst_n`` is asserted with a read outstanding, the aborted
+response is offered within eight ``link_clk`` cycles.
+
 Where requests meet
 -------------------
 

@@ -617,7 +617,10 @@ accepted only for size. The testbench prints
 ``FIGURE sustained_updates_per_cycle``,
 ``FIGURE conflict_free_updates_per_cycle`` and ``FIGURE frame_end_cycles``,
 which the limits of the specification hold to at least 6.0, at least 8.0 and at most
-8,399.
+8,399. The update rates count stamps accepted per core cycle from a frame's
+opening beat to its end beat, with ``stamp_valid`` held high and every lane
+valid. The pass length counts core cycles from the end beat's transfer to
+``stamp_ready`` rising again, with ``link_out_ready`` high.
 
 The depth is set to 7, the smallest depth inside that range. With every
 enabled register group gated, synthesis gives 27,235 cells at depth 7,

@@ -29,7 +29,7 @@ CHECK_SYNTH_NETLIST ?= $(CHECK_LAYOUT)/synth/flim_engine.v
 CHECK_SYNTH_REPORT  ?= $(CHECK_LAYOUT)/synth/report.txt
 CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT)/final/flim_engine.v
 CHECK_SCAN_NETLIST  ?= $(CHECKS_DIR)/scan_flush/stitched.v
-CHECK_SPEF_DIR      ?= build/signoff/flim_engine/parasitics
+CHECK_SPEF_DIR      ?= $(CHECK_LAYOUT)/signoff/parasitics
 CHECK_SETTINGS      ?= flow/settings.mk
 CHECK_SDC           ?= constraints/func.sdc
 TRUNK_REPORT        ?= $(CHECK_LAYOUT)/reports/trunks.txt
@@ -46,26 +46,20 @@ check-floorplan:
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) $(CHECK_LEF_ARGS) \
 	  --settings $(CHECK_SETTINGS) --synth-report $(CHECK_SYNTH_REPORT) --sram $(CHECK_SRAM)
 
-# Trunk layers on the routed layout, else on the tree's global route
+# Trunk layers and widths on the routed layout
 trunk-report:
-	@if [ -f $(CHECK_ROUTED_DEF) ]; then \
-	  set -x; $(CHECK_PYTHON) scripts/trunk_report.py --def $(CHECK_ROUTED_DEF) $(CHECK_LEF_ARGS) --report $(TRUNK_REPORT); \
-	elif [ -f $(CHECK_CTS_DEF) ]; then \
-	  set -x; $(CHECK_PYTHON) scripts/trunk_report.py --def $(CHECK_CTS_DEF) --guides $(CHECK_CTS_GUIDES) \
-	    $(CHECK_LEF_ARGS) --report $(TRUNK_REPORT); \
-	else \
-	  echo "trunk_report: FAIL neither $(CHECK_ROUTED_DEF) nor $(CHECK_CTS_DEF) exists"; exit 1; \
-	fi
+	@mkdir -p $(dir $(TRUNK_REPORT))
+	$(CHECK_PYTHON) scripts/trunk_report.py --def $(CHECK_ROUTED_DEF) $(CHECK_LEF_ARGS) --report $(TRUNK_REPORT)
 
 # Skew and insertion delay at both corners, one corner a session
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	CLOCK_CORNER=slow SIGNOFF_ROLE=slow CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
-	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/slow.spef CLOCK_LIBS="$(CHECK_CELL_SLOW) $(CHECK_SRAM_SLOW)" \
+	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/slow_1p08V_125C.spef CLOCK_LIBS="$(CHECK_CELL_SLOW) $(CHECK_SRAM_SLOW)" \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/slow.log 2>&1; \
 	  slow=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/slow.log; \
 	CLOCK_CORNER=fast SIGNOFF_ROLE=fast CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
-	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/fast.spef CLOCK_LIBS="$(CHECK_CELL_FAST) $(CHECK_SRAM_FAST)" \
+	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef CLOCK_LIBS="$(CHECK_CELL_FAST) $(CHECK_SRAM_FAST)" \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/fast.log 2>&1; \
 	  fast=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/fast.log; \
 	test $$slow -eq 0 -a $$fast -eq 0
@@ -132,7 +126,7 @@ endef
 check-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,check-floorplan,check-floorplan-case,FAIL keep-out cells)
-	$(call expect_failure,trunk-report,trunk-report-case,FAIL via on Metal3)
+	$(call expect_failure,trunk-report,trunk-report-case,FAIL via on Metal3/Metal4)
 	$(call expect_failure,clock-report,clock-report-case,core_clk skew)
 	$(call expect_failure,gating-share,gating-share-case,ungated count)
 	$(call expect_failure,scan-flush,scan-flush-case,scan_flush: FAIL)
