@@ -5,6 +5,12 @@ proc hold_trunk_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
 
+# Route in detail with some nets first
+# The nets named are routed first and give way last.
+proc route_nets_first {nets args} {
+    detailed_route {*}$args -first_nets $nets
+}
+
 # Build the clock trees with a bound on skew
 # Without the bound the tree builder spends skew on timing.
 proc build_clock_trees {skew_bound args} {
