@@ -103,6 +103,285 @@ proc clock_trunk_nets {} {
     return $trunks
 }
 
+# Give every trunk pin a straight via stack up to Metal4
+# Left to itself, the router steps a trunk pin's vias aside on Metal2 and
+# Metal3 to reach a free Metal4 track, mostly where two trunk pins lie a
+# track apart, as the input and output of one tree buffer do. Each stack is
+# put on tracks inside its pin, at least two Metal4 tracks or three Metal3
+# tracks from the stacks of other trunk nets, and the router joins the
+# stacks on Metal4 and Metal5. A Metal1 pin too narrow for a via on a track
+# keeps its first via inside the pin and steps to the track by less than one
+# track. Nets that already carry wires are left as they are, and the pins
+# of the nets named first choose their places before all others.
+proc stack_trunk_pins {{first {}}} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch_x [expr {round($::env(TRACK_PITCH_X) * $dbu)}]
+    set pitch_y [expr {round($::env(TRACK_PITCH_Y) * $dbu)}]
+    set metal1 [$tech findLayer Metal1]
+    set metal3 [$tech findLayer Metal3]
+    set metal4 [$tech findLayer Metal4]
+    set via2 [$tech findVia Via2_YX]
+    set via3 [$tech findVia Via3_XY]
+
+    # Read the Metal1 enclosure of both first vias
+    set first_vias {}
+    foreach name {Via1_XY Via1_YY} {
+        set via [$tech findVia $name]
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $metal1} {
+                lappend first_vias [list $via [expr {-[$box xMin]}] [expr {-[$box yMin]}]]
+            }
+        }
+    }
+
+    # List the stack places of each pin: on tracks, or as near as the pin allows
+    set die [$block getDieArea]
+    set pins {}
+    if {![info exists ::trunk_stacks]} { set ::trunk_stacks [dict create] }
+    if {![info exists ::trunk_refused]} { set ::trunk_refused [dict create] }
+    set placed 0
+    set chosen {}
+    foreach net [clock_trunk_nets] {
+        if {[$net getWire] ne "NULL"} {
+            if {[dict exists $::trunk_stacks [$net getName]]} {
+                foreach point [dict get $::trunk_stacks [$net getName]] {
+                    lappend chosen [list {*}[lrange $point 4 5] $net]
+                }
+            }
+            continue
+        }
+        set rank [expr {[$net getName] in $first ? 0 : 1}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set origin [$inst getBBox]
+            set orient [$inst getOrient]
+            set places {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne $metal1} { continue }
+                    set x1 [$box xMin]; set x2 [$box xMax]
+                    set y1 [$box yMin]; set y2 [$box yMax]
+                    if {$orient in {MX R180}} {
+                        lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+                    }
+                    if {$orient in {MY R180}} {
+                        lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+                    }
+                    set x1 [expr {$x1 + [$origin xMin]}]; set x2 [expr {$x2 + [$origin xMin]}]
+                    set y1 [expr {$y1 + [$origin yMin]}]; set y2 [expr {$y2 + [$origin yMin]}]
+                    foreach first_via $first_vias {
+                        lassign $first_via via half_x half_y
+                        set xs [track_places [expr {$x1 + $half_x}] [expr {$x2 - $half_x}] $pitch_x]
+                        set ys [track_places [expr {$y1 + $half_y}] [expr {$y2 - $half_y}] $pitch_y]
+                        foreach x $xs {
+                            foreach y $ys {
+                                lassign $x x_pin x_track
+                                lassign $y y_pin y_track
+                                # A step on Metal3 costs more than one on Metal2
+                                set step [expr {10 * abs($x_pin - $x_track) + abs($y_pin - $y_track)}]
+                                lappend places [list $via $x_pin $y_pin $x_track $y_track $step]
+                            }
+                        }
+                    }
+                }
+            }
+            if {[llength $places]} {
+                lappend pins [list $rank [llength $places] $net $iterm $places]
+            } else {
+                puts "stack: no via place on [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+
+        # Land on a port pin below Metal4 away from the die's edge
+        set layer_rule [[$net getNonDefaultRule] getLayerRule $metal4]
+        set edge [expr {[$layer_rule getWidth] / 2 + [$layer_rule getSpacing]}]
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[$box getTechLayer] ne $metal3} { continue }
+                    set y [expr {(([$box yMin] + [$box yMax]) / 2 / $pitch_y) * $pitch_y}]
+                    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set places {}
+                    foreach x [track_places [$box xMin] [$box xMax] $pitch_x] {
+                        set x [lindex $x 1]
+                        if {$x - $edge < [$die xMin] || $x + $edge > [$die xMax]} { continue }
+                        lappend places [list port $x $y $x $y [expr {abs($x - $middle)}]]
+                    }
+                    if {[llength $places]} { lappend pins [list $rank [llength $places] $net $bterm $places] }
+                }
+            }
+        }
+    }
+
+    # Choose the places, pins with the fewest first, clear of other trunk stacks
+    set stacks [dict create]
+    set crowded 0
+    foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+        lassign $pin rank count net term places
+        set best {}
+        set best_cost {}
+        foreach place $places {
+            lassign $place via x_pin y_pin x_track y_track cost
+            if {[dict exists $::trunk_refused [$net getName] "$x_track $y_track"]} { incr cost 10000 }
+            foreach other $chosen {
+                lassign $other x y other_net
+                if {$other_net eq $net || abs($y - $y_track) >= 3 * $pitch_y} { continue }
+                if {abs($x - $x_track) < 2 * $pitch_x} { incr cost 1000000 }
+            }
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best $place
+                set best_cost $cost
+            }
+        }
+        if {$best_cost >= 1000000} { incr crowded }
+        lappend chosen [list [lindex $best 3] [lindex $best 4] $net]
+        incr placed
+        dict lappend stacks [$net getName] [list $term {*}[lrange $best 0 4]]
+    }
+
+    # Write the stacks as the first wires of each trunk net
+    dict for {name points} $stacks {
+        set net [$block findNet $name]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        foreach point $points {
+            lassign $point term via x_pin y_pin x_track y_track
+            if {$via eq "port"} {
+                $encoder newPath $metal3 ROUTED
+                $encoder addPoint $x_track $y_track
+                $encoder addBTerm $term
+                $encoder addTechVia $via3
+                continue
+            }
+            $encoder newPath $metal1 ROUTED
+            $encoder addPoint $x_pin $y_pin
+            $encoder addITerm $term
+            $encoder addTechVia $via
+            if {$y_track != $y_pin} { $encoder addPoint $x_pin $y_track }
+            $encoder addTechVia $via2
+            if {$x_track != $x_pin} { $encoder addPoint $x_track $y_track }
+            $encoder addTechVia $via3
+        }
+        $encoder end
+
+        # Keep the cut places for the check after routing
+        set cuts {}
+        foreach point $points {
+            lassign $point term via x_pin y_pin x_track y_track
+            lappend cuts [list $x_pin $y_pin $x_pin $y_track $x_track $y_track]
+        }
+        dict set ::trunk_stacks $name $cuts
+    }
+    puts "stack: $placed pin stacks on [dict size $stacks] trunk nets, $crowded without a clear place"
+}
+
+# List the trunk nets with a via below Metal4 off their own stacks
+proc trunk_stack_faults {} {
+    set block [ord::get_db_block]
+    set top_level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
+    set faults {}
+    dict for {name cuts} $::trunk_stacks {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            lappend faults $name
+            continue
+        }
+        set places [dict create]
+        foreach cut $cuts {
+            foreach {x y} $cut { dict set places "$x $y" 1 }
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set point {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set bottom [[[$decoder getTechVia] getBottomLayer] getRoutingLevel]
+                if {$bottom < $top_level && ![dict exists $places $point]} {
+                    lappend faults $name
+                    break
+                }
+            }
+        }
+    }
+    return $faults
+}
+
+# Stack and route again the trunk nets that left their stacks
+# The router moves a stack aside where the wire of a neighbouring trunk net
+# passes too close. Such a net is unrouted with the other trunk nets of its
+# cells and those whose stacks lie within four tracks of its own. Its pins
+# choose their places first and away from the places that failed, and it is
+# routed ahead of the others.
+proc restack_trunks_in_detail {} {
+    set block [ord::get_db_block]
+    set pitch_x [expr {round($::env(TRACK_PITCH_X) * [$block getDbUnitsPerMicron])}]
+    set pitch_y [expr {round($::env(TRACK_PITCH_Y) * [$block getDbUnitsPerMicron])}]
+    for {set round 1} {$round <= 4} {incr round} {
+        set faults [trunk_stack_faults]
+        puts "stack: round $round, [llength $faults] trunk nets off their stacks"
+        if {![llength $faults]} { return }
+
+        # Take up the faulty nets and their neighbours
+        set tops {}
+        foreach name $faults {
+            foreach cut [dict get $::trunk_stacks $name] {
+                lappend tops [lrange $cut 4 5]
+                dict set ::trunk_refused $name [lrange $cut 4 5] 1
+            }
+        }
+        set redo $faults
+        foreach name $faults {
+            foreach iterm [[$block findNet $name] getITerms] {
+                foreach other [[$iterm getInst] getITerms] {
+                    set net [$other getNet]
+                    if {$net ne "NULL" && [dict exists $::trunk_stacks [$net getName]]} { lappend redo [$net getName] }
+                }
+            }
+        }
+        dict for {name cuts} $::trunk_stacks {
+            foreach cut $cuts {
+                lassign [lrange $cut 4 5] x y
+                foreach top $tops {
+                    lassign $top top_x top_y
+                    if {abs($x - $top_x) < 4 * $pitch_x && abs($y - $top_y) < 4 * $pitch_y} { lappend redo $name }
+                }
+            }
+        }
+        foreach name [lsort -unique $redo] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            dict unset ::trunk_stacks $name
+        }
+        stack_trunk_pins $faults
+        route_nets_first $faults -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -or_seed $::env(ROUTE_SEED) -verbose 1
+        puts "stack: round $round routed [llength [lsort -unique $redo]] trunk nets again, [detailed_route_num_drvs] router violations"
+    }
+}
+
+# List the places for a via centre between two bounds
+# Each place pairs the centre with its track. Tracks start at the origin. A
+# range without a track gives its middle and the nearest track.
+proc track_places {low high pitch} {
+    if {$low > $high} { return {} }
+    set places {}
+    for {set value [expr {(($low + $pitch - 1) / $pitch) * $pitch}]} {$value <= $high} {incr value $pitch} {
+        lappend places [list $value $value]
+    }
+    if {![llength $places]} {
+        set middle [expr {($low + $high) / 2}]
+        lappend places [list $middle [expr {round(double($middle) / $pitch) * $pitch}]]
+    }
+    return $places
+}
+
 # Give the tapered trunk-layer paths of every ruled net the rule's width
 # The router draws a ruled net at the default width wherever it passes over
 # one of its pins, on Metal4 and Metal5 too. Those paths get the rule back,

@@ -35,6 +35,7 @@ if {$misses > 0} {
     detailed_placement
     check_placement
     global_route -end_incremental
+    stack_trunk_pins
     detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
         -or_seed $::env(ROUTE_SEED) -verbose 1
     set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
@@ -44,6 +45,7 @@ if {$misses > 0} {
         detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
             -or_seed $::env(ROUTE_SEED) -verbose 1
     }
+    restack_trunks_in_detail
     widen_trunks_in_detail
     extract_for_timing $::env(RCX_RULES)
     report_corners eco_after

@@ -10,6 +10,18 @@ read_stage $::env(CTS_ODB)
 read_propagated_sdc
 set_stage_layers
 
+# Lengthen the link_clk pin to three tracks
+# Its trunk rises to Metal4 on the pin, and the track at the die's edge is
+# too near the edge for the trunk's width and spacing.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bterm [$block findBTerm link_clk]
+set box [$bterm getBBox]
+set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+place_pin -pin_name link_clk -layer [$layer getName] -force_to_die_boundary \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -pin_size [list [expr {3 * $::env(TRACK_PITCH_X)}] [expr {double([$layer getWidth]) / $dbu}]]
+
 # Route globally; an overflow stops the stage
 global_route -congestion_report_file $stage_dir/congestion.rpt
 puts "route: global route without overflow"
@@ -50,6 +62,9 @@ proc route_in_detail {} {
     }
     return $violations
 }
+
+# Stack the trunk pins, then route in detail
+stack_trunk_pins
 route_in_detail
 
 # Repair the antennas that the routes left and route those nets again
@@ -61,7 +76,9 @@ if {$antennas > 0} {
     route_in_detail
     set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 }
+restack_trunks_in_detail
 widen_trunks_in_detail
+puts "route: [llength [trunk_stack_faults]] trunk nets with a via off their own stack places"
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "route: $antennas antenna violations"
 puts "route: [detailed_route_num_drvs] router violations"
