@@ -868,8 +868,10 @@ module flim_engine_tb;
     end
     if (core_rst_n && core_release_edges > 8) core_flush_active = 1'b0;
 
-    // No transfer while the logic behind a port is in reset
-    if (!link_rst_n && !link_rst_s) begin
+    // No transfer while the logic behind a port is in reset. A netlist that
+    // starts in a random state with the reset already low takes the reset
+    // only at the first edge, so that edge is not judged.
+    if (!link_rst_n && !link_rst_s && link_cycle > 0) begin
       checks++;
       if (cfg_ready_s) fail("link_cfg_ready high during link reset");
       if (out_valid_s) fail("link_out_valid high during link reset");
@@ -967,7 +969,7 @@ module flim_engine_tb;
                    ($stable(link_out_type) && $stable(link_out_data)))
     else fail("link_out word changed before it was taken");
 
-  ready_in_core_reset: assert property (@(posedge core_clk) !core_rst_n |-> !stamp_ready)
+  ready_in_core_reset: assert property (@(posedge core_clk) (!core_rst_n && core_cycle > 0) |-> !stamp_ready)
     else fail("stamp_ready high during core reset");
 
   ready_known: assert property (@(posedge core_clk) core_rst_n |-> !$isunknown(stamp_ready))
