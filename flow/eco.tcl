@@ -26,8 +26,10 @@ set misses [eco_violations]
 
 # Repair the last violations on the routed design
 # The touched nets lose their wires and are routed again from new guides,
-# while every other net keeps its wiring.
-if {$misses > 0} {
+# while every other net keeps its wiring. The repair also runs with no
+# miss left, because sign-off extracts the slow corner at 1.12 times this
+# stage's capacitance, so slews just under the limit here can fail there.
+if {$misses > 0 || $::env(ECO_ALWAYS_REPAIR)} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
     repair_limits

@@ -92,6 +92,7 @@ export ROUTE_ROUNDS = 3
 
 # ECO
 export ECO_HOLD_MARGIN = 0.02
+export ECO_ALWAYS_REPAIR = 1
 
 # Final
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
