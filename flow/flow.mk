@@ -66,7 +66,7 @@ $(FLOORPLAN_DIR)/plan.tcl: $(LAYOUT_NETLIST) scripts/floorplan.py flow/settings.
 	mkdir -p $(@D)
 	python3 scripts/floorplan.py --netlist $(LAYOUT_NETLIST) --top $(DESIGN_NAME) \
 	  --lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --output $@ \
-	  --utilization $(CORE_UTILIZATION) --aspect $(DIE_ASPECT) --core-margin $(CORE_MARGIN) \
+	  --utilization $(CORE_UTILIZATION) --aspect $(DIE_ASPECT) --rows $(CORE_ROWS) --core-margin $(CORE_MARGIN) \
 	  --keepout-halo $(KEEPOUT_HALO) --channel $(MACRO_CHANNEL) --pair-gap $(MACRO_PAIR_GAP) \
 	  --mouth-depth $(CHANNEL_MOUTH_DEPTH) --cell-area $(CELL_AREA_OVERRIDE) \
 	  --south-layer $(SOUTH_PIN_LAYER) --side-layer $(SIDE_PIN_LAYER) --clock-layer $(CLOCK_PIN_LAYER)

@@ -32,6 +32,9 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # Floorplan
 export CORE_UTILIZATION = 0.52
 export DIE_ASPECT = 2.0
+
+# Outline fixed at RTL freeze: 351 rows give a die of 2698.92 x 1349.46 um
+export CORE_ROWS = 351
 export CORE_MARGIN = 10.0
 export KEEPOUT_HALO = 20.0
 export MACRO_CHANNEL = 120.0

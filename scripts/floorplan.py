@@ -27,6 +27,8 @@ def parse_arguments():
     parser.add_argument("--output", required=True)
     parser.add_argument("--utilization", type=float, default=0.52)
     parser.add_argument("--aspect", type=float, default=2.0)
+    parser.add_argument("--rows", type=int, default=0,
+                        help="fixed number of rows; 0 solves them for the utilization")
     parser.add_argument("--core-margin", type=float, default=10.0)
     parser.add_argument("--keepout-halo", type=float, default=20.0)
     parser.add_argument("--channel", type=float, default=120.0)
@@ -227,6 +229,11 @@ def main():
     margin_x = math.ceil(args.core_margin / site_width) * to_nm(site_width)
     margin_y = math.ceil(args.core_margin / row_height) * to_nm(row_height)
     rows = math.ceil((height - 2 * margin_y / NM) / row_height)
+
+    # Keep the outline that was fixed at RTL freeze
+    if args.rows > 0:
+        print(f"floorplan: {args.rows} rows fixed, {rows} would give the utilization")
+        rows = args.rows
     core_height = rows * to_nm(row_height)
     die_height = core_height + 2 * margin_y
     die_width = to_nm(args.aspect * die_height / NM)
