@@ -39,6 +39,26 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0 router markers, kit DRC clean
      - 626,110 + 1,205,201 SRAM
      - 35,555 placed
+   * - s1
+     - 15a8f3f
+     - sign-off FAIL (electrical, gatesim, record)
+     - +0.434
+     - 0.000
+     - +0.082
+     - none
+     - 0
+     - 625,920 + 1,205,201 SRAM
+     - not read
+   * - s2
+     - 88cc523
+     - sign-off PASS
+     - +0.442
+     - 0.000
+     - +0.080
+     - none
+     - 0
+     - 626,142 + 1,205,201 SRAM
+     - 35,476 placed
 
 Records
 -------
@@ -46,3 +66,7 @@ Records
 * ``p1_first_placement.rst``: the first placement on the designed floorplan.
 * ``r1_first_full_pass.rst``: clock trees, routing and GDS, and the first
   sign-off groups on the layout.
+* ``s2_signoff_pass.rst``: the failures of the first whole sign-off run
+  (s1) and the run that passed (s2).
+* ``signoff.csv``: the main figures of s2, written by the sign-off
+  command's ``--record``.

@@ -209,7 +209,7 @@ def read_def(path, lef, vias, wiring_of):
     index = 0
     while index < len(tokens):
         token = tokens[index]
-        if token == "DESIGN" and tokens[index + 2] == ";":
+        if token == "DESIGN" and tokens[index + 2] == ";" and not layout["design"]:
             layout["design"] = tokens[index + 1]
             index += 3
         elif token == "UNITS":
