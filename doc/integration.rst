@@ -10,9 +10,9 @@ scripts. ``make final`` writes them into ``build/flim_engine/final/`` and
 Outline and keep-out
 --------------------
 
-The die is a 2:1 rectangle, 2744.28 x 1372.14 um. Its southwest corner, a
-quarter of the width by a third of the height (0 to 686.07 um by 0 to
-457.38 um), is kept free for the TDC reference PLL. The block places no
+The die is a 2:1 rectangle, 2698.92 x 1349.46 um. Its southwest corner, a
+quarter of the width by a third of the height (0 to 674.73 um by 0 to
+449.82 um), is kept free for the TDC reference PLL. The block places no
 cell, routing or grid there below TopMetal2, and a 20 um halo around it
 holds no cell and no grid. You can route the PLL's own wiring over the
 keep-out on any layer, and over the block on TopMetal2.

@@ -483,6 +483,27 @@ quarter of the width by a third of the height, is the keep-out for the TDC
 reference PLL. It holds no cells and no routing or grid from Metal1 to
 TopMetal1. A 20 um halo around it holds no cells and no grid.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 36f46ef. Its synthesized netlist (27,917 cells
+with ties, 482,572 um2 of standard cells before the scan swap, and
+1,205,201 um2 of SRAMs) fills 52.0% of the free core at 351 rows, which
+fixes the outline:
+
+=========================== =====================================
+item                        value
+=========================== =====================================
+die                         2698.92 x 1349.46 um, 3,642,085 um2
+core                        2678.40 x 1326.78 um, 351 rows
+keep-out                    0 to 674.73 um by 0 to 449.82 um
+keep-out with halo          0 to 694.73 um by 0 to 469.82 um
+starting utilization        51.98%
+=========================== =====================================
+
+The floorplan keeps these rows whatever a later synthesis gives. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Macros
 ~~~~~~
 
