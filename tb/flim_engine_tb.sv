@@ -246,6 +246,14 @@ module flim_engine_tb;
   int unsigned     m_frame_stamps;
   bit              m_expect_ready_low;
 
+  // Cycles with stamp_ready low inside an open frame, which only a full
+  // skid register explains
+  longint unsigned skid_full_cycles;
+
+  // Other settings that the next closed frame's results must differ under
+  bit              contrast_enable;
+  settings_t       contrast_settings;
+
   // Throughput and pass-length figures
   bit              metric_enable;
   longint unsigned metric_cycles;
@@ -461,6 +469,22 @@ module flim_engine_tb;
     end
     slot_status[slot] = {m_discards[15:0], m_saturations[7:0], m_marker_errors[3:0],
                          start_held, flags.pileup, flags.count_saturated, flags.clamped};
+
+    // Show that the frame's words tell its settings from the contrast settings
+    if (contrast_enable) begin
+      pixel_flags_t other_flags;
+      int differ;
+      other_flags = '0;
+      differ = 0;
+      for (int pixel = 0; pixel < 256; pixel++) begin
+        if (pixel_result(pixel, contrast_settings, other_flags) != slot_pixel[slot][pixel]) differ++;
+      end
+      $display("[%0d] frame %0d: %0d of 256 pixel words differ under the contrast settings",
+               core_cycle, m_frame_number, differ);
+      checks++;
+      if (differ == 0) fail("the frame's pixel words are the same under the contrast settings");
+      contrast_enable = 1'b0;
+    end
     $display("[%0d] frame %0d closed: %0d stamps in %0d cycles, status 0x%08h",
              core_cycle, m_frame_number, m_frame_stamps, core_cycle - m_open_cycle + 1,
              slot_status[slot]);
@@ -556,6 +580,7 @@ module flim_engine_tb;
    forever begin
     @(posedge core_clk);
     if (core_rst_n) begin
+      if (m_open && !ready_s) skid_full_cycles++;
       if (m_expect_ready_low) begin
         checks++;
         if (ready_s) fail("stamp_ready high in the cycle after a frame-end beat");
@@ -1675,6 +1700,7 @@ module flim_engine_tb;
     settings_t s;
     settings_t next;
     beat_t beat;
+    longint unsigned skid_before;
     s = '{offset: 12'd0, bin_shift: 3'd7, pulses: 24'd100000, zero_offset: 16'h0000};
     next = '{offset: 12'h100, bin_shift: 3'd5, pulses: 24'd80000, zero_offset: 16'h0008};
     bring_up(300.0);
@@ -1747,6 +1773,7 @@ module flim_engine_tb;
     // Both markers with no frame open, then a full queue at the frame end
     $display("markers: both markers outside a frame, frame 2 ends on a full bank-3 queue");
     reg_read_expect(REG_STATUS, 16'h0000, 16'h001F);
+    skid_before = skid_full_cycles;
     beat = marker_beat(1'b1, 1'b1);
     add_stamp(beat, 2, 61, int'(next.offset) + 40);
     add_stamp(beat, 3, 62, int'(next.offset) + 41);
@@ -1768,6 +1795,13 @@ module flim_engine_tb;
       add_stamp(beat, lane, 8 * rnd_below(32) + 3, int'(next.offset) + rnd_below(1024));
     end
     push_beat(beat);
+
+    // Check that the end beat, which left through the skid register, closed the frame
+    wait_beats_sent();
+    checks++;
+    if (skid_full_cycles == skid_before) fail("the bank-3 beats never filled the skid register");
+    wait_link(30);
+    reg_read_expect(REG_STATUS, 16'h0002, 16'h001F);
     wait_frames_done(20000);
     reg_read_expect(REG_FRAME_COUNT, 16'd3, 16'hFFFF);
   endtask
@@ -1777,6 +1811,7 @@ module flim_engine_tb;
     settings_t s2;
     beat_t beat;
     logic [15:0] value;
+    longint unsigned skid_before;
     bring_up(300.0);
     code_mode = 2;
 
@@ -1866,22 +1901,46 @@ module flim_engine_tb;
     check_registers();
 
     // Beats through the skid register while the commit waits: none may
-    // load the shadow settings
+    // load the shadow settings, and frame 0 must still read as set 1
+    skid_before = skid_full_cycles;
     for (int i = 0; i < 40; i++) begin
       beat = '0;
       beat.offer = 1'b1;
       for (int lane = 0; lane < 8; lane++) begin
-        add_stamp(beat, lane, 8 * rnd_below(32) + 2, code_low + rnd_below(code_high - code_low));
+        add_stamp(beat, lane, 8 * rnd_below(32) + 2, bin_code(s1, rnd_below(32)));
       end
       push_beat(beat);
     end
+    wait_beats_sent();
+    $display("config: stamp_ready low for %0d cycles of the one-bank burst",
+             skid_full_cycles - skid_before);
+    checks++;
+    if (skid_full_cycles == skid_before) fail("the one-bank burst never filled the skid register");
+    reg_read_expect(REG_STATUS, 16'h0009, 16'hFFFF);
     random_traffic(300, 60, 5);
-    push_beat(marker_beat(1'b0, 1'b1));
+
+    // End frame 0 with a beat that also waits in the skid register
+    contrast_settings = s2;
+    contrast_enable = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      beat = '0;
+      beat.offer = 1'b1;
+      beat.frame_end = (i == 11);
+      for (int lane = 0; lane < 8; lane++) begin
+        add_stamp(beat, lane, 8 * rnd_below(32) + 2, bin_code(s1, rnd_below(32)));
+      end
+      push_beat(beat);
+    end
+    wait_beats_sent();
+    wait_link(30);
+    reg_read_expect(REG_STATUS, 16'h000A, 16'hFFFF);
     wait_frames_done(20000);
     reg_read_expect(REG_FRAME_COUNT, 16'd1, 16'hFFFF);
 
     // Frame 1 takes set 2; an offset written inside it without a commit
     $display("config: frame 1 with set 2");
+    contrast_settings = s1;
+    contrast_enable = 1'b1;
     push_beat(marker_beat(1'b1, 1'b0));
     random_traffic(200, 60, 5);
     wait_beats_sent();
@@ -2457,6 +2516,8 @@ module flim_engine_tb;
     code_low = 0;
     code_high = 4095;
     pixel_exclude = -1;
+    skid_full_cycles = 0;
+    contrast_enable = 1'b0;
 
     scan_en = 1'b0;
     test_mode = 1'b0;
