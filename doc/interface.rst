@@ -231,7 +231,10 @@ configuration and ``link_out``     An outstanding read gets no response. A write
                                    effect. Words in the FIFO, and register responses made
                                    while the core sees the reset, are dropped.
 first cycle after a reset ends     A word offered then is held off until ``link_cfg_ready``
-                                   rises, and a beat until ``stamp_ready`` rises.
+                                   rises, and a beat until ``stamp_ready`` rises. After
+                                   ``link_rst_n`` rises, ``link_cfg_ready`` is low over the
+                                   first four ``link_clk`` rising edges, and the first word
+                                   can transfer at the fifth.
 both resets                        Every unit to its reset values.
 ================================== ==========================================================
 

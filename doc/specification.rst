@@ -430,6 +430,16 @@ alone              ``link_out_valid`` and ``link_cfg_ready`` are low at once.
 both               every unit to its reset values
 ================== ============================================================
 
+The release of ``link_rst_n`` passes two ``link_clk`` edges in
+``reset_sync``, and the core's reset state then crosses into the link
+domain through a ``sync_2ff`` that the link reset holds, two edges more. So
+``link_cfg_ready`` stays low over the first four ``link_clk`` rising edges
+after ``link_rst_n`` rises, and with the core out of reset it rises just
+after the fourth: the first configuration word transfers at the fifth edge.
+A release that falls within the recovery time of an edge is taken one edge
+later. The count holds at any phase of ``core_clk``, and after a release of
+both resets ``link_cfg_ready`` rises no earlier.
+
 The minimum length of each reset comes from the clear of the crossings.
 With l = 20.0 ns and c = 8.695 ns:
 

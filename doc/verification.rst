@@ -65,12 +65,15 @@ The one branch not reached is the ``test_mode`` arm of ``reset_sync``, which
 the functional testbench never selects. Scan shift is tested by the scan
 flush instead.
 
-The mutant bars pass, with 27 of 30 mutants caught over all modules and 19 of
+The mutant bars pass, with 28 of 30 mutants caught over all modules and 19 of
 20 in control logic (26 and 14 are needed). ``u_ingress.skid_opens`` stuck at
 1 is caught by the markers and config runs, which pass a frame-end beat and a
 pending commit through a full skid register and check STATUS and the frame
-words. These mutants survive, and no port sequence that the specification
-allows shows them:
+words. ``u_link_reset_sync.meta`` stuck at 1 releases the link side one
+``link_clk`` edge early, and every run checks that ``link_cfg_ready`` stays low
+over the first four link edges after a link reset, as the specification's
+Resets section states. These mutants survive, and no port sequence that the
+specification allows shows them:
 
 ================================================ ==========================================
 mutant                                           why no port shows it
@@ -91,11 +94,6 @@ mutant                                           why no port shows it
                                                  first stamp after a reset is read at least
                                                  five cycles after the last clear write, and
                                                  stamps are held off until the pass ends.
-``u_link_reset_sync.meta`` stuck at 1            The link side leaves reset one ``link_clk``
-                                                 edge early, so ``link_cfg_ready`` first rises
-                                                 at the fourth link edge after the release
-                                                 instead of the fifth. The specification gives
-                                                 no exact release latency for the link side.
 round-robin pointer of one arbiter not stepping  Each cycle's grant count and the release of
                                                  the held beat depend only on the number of
                                                  requests and the free slots, so only the

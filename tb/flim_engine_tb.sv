@@ -882,11 +882,13 @@ module flim_engine_tb;
     end
     if (core_rst_n && core_release_edges < 1000) core_release_edges++;
 
-    // The link reset is released through a two-flop synchronizer, so the
-    // decoder stays in reset over the first two edges after the release
+    // The link reset is released through a two-flop synchronizer, and the
+    // core reset state then crosses into the link domain through two more
+    // flops that the link reset holds, so link_cfg_ready stays low over the
+    // first four link edges after the release (specification, Resets)
     if (link_rst_n && link_release_edges < 1000) begin
       link_release_edges++;
-      if (link_release_edges <= 2 && cfg_ready_s) begin
+      if (link_release_edges <= 4 && cfg_ready_s) begin
         fail($sformatf("link_cfg_ready high %0d link edges after link_rst_n rose", link_release_edges));
       end
       if (cfg_ready_s && link_release_edges < first_cfg_ready) first_cfg_ready = link_release_edges;
