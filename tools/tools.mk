@@ -75,6 +75,10 @@ BENCH_CMD = python3 tools/bench_run.py --design $(DESIGN_JSON) --sim "$(SIM)" \
 # One simulator run of a file list: files, top, seed
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# The same for a gate-level netlist with the kit's cell models, which run
+# with their specify blocks off (zero delay)
+sim_netlist_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) -nospecify
+
 # Layout
 # The stage scripts source the hooks for the router's own commands.
 export PNR_HOOKS ?= tools/pnr_hooks.tcl
