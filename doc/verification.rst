@@ -120,7 +120,8 @@ check                     what it holds
 ``gating-share``          share of flops behind a clock gate, and every enabled
                           group of four bits or more gated
 ``scan-flush``            a pattern through all eight chains of the final
-                          netlist at the shift clock
+                          netlist at the shift clock, in the simulator with
+                          the kit's cell models at zero delay
 ``reset-xcheck``          a four-state simulation in which no control output
                           is unknown after both resets
 ``check-selftest``        each of the above fails on its bad input in

@@ -37,6 +37,11 @@ TRUNK_REPORT        ?= $(CHECK_LAYOUT)/reports/trunks.txt
 RTL_SOURCES  ?= $(wildcard rtl/*.sv)
 SIM_MODELS   ?= tb/models/$(CHECK_SRAM).sv tb/models/sg13g2_slgcp_1.sv
 
+# The kit's cell models for netlists (they include the clock gate), and the
+# SRAM's behavioural model
+CHECK_CELL_MODELS ?= $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_SRAM_MODEL  ?= tb/models/$(CHECK_SRAM).sv
+
 .PHONY: checks check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck check-selftest
 
 checks: check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck
@@ -56,11 +61,11 @@ clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	CLOCK_CORNER=slow SIGNOFF_ROLE=slow CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
 	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/slow_1p08V_125C.spef CLOCK_LIBS="$(CHECK_CELL_SLOW) $(CHECK_SRAM_SLOW)" \
-	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/slow.log 2>&1; \
+	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/slow.log 2>&1; \
 	  slow=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/slow.log; \
 	CLOCK_CORNER=fast SIGNOFF_ROLE=fast CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
 	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef CLOCK_LIBS="$(CHECK_CELL_FAST) $(CHECK_SRAM_FAST)" \
-	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/fast.log 2>&1; \
+	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/fast.log 2>&1; \
 	  fast=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/fast.log; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
@@ -72,29 +77,18 @@ gating-share:
 
 # Scan shift through every chain of the stitched netlist
 SCAN_DIR ?= $(CHECKS_DIR)/scan_flush
-SCAN_THREADS ?= 4
 
 define scan_flush_run
 	@mkdir -p $(2)
-	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $(CHECK_CELL_SLOW); write_verilog -noattr $(2)/cells.v" \
-	  > $(2)/cells.log 2>&1 || (cat $(2)/cells.log; echo "scan_flush: FAIL no cell models"; exit 1)
 	$(CHECK_PYTHON) scripts/scan_flush/chains.py --netlist $(1) --output $(2)/chains.svh
-	verilator --binary --timing -j $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_scan_flush \
-	  -I$(2) --Mdir $(2)/obj $(2)/cells.v $(SIM_MODELS) $(1) scripts/scan_flush/tb_scan_flush.sv \
-	  > $(2)/build.log 2>&1 || (tail -20 $(2)/build.log; echo "scan_flush: FAIL the simulation did not build"; exit 1)
-	$(2)/obj/Vtb_scan_flush > $(2)/run.log 2>&1; status=$$?; grep '^scan_flush' $(2)/run.log; \
+	printf '%s\n' +incdir+$(2) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL) $(1) scripts/scan_flush/tb_scan_flush.sv \
+	  > $(2)/files.f
+	$(call sim_netlist_run,$(2)/files.f,tb_scan_flush,1) > $(2)/run.log 2>&1; status=$$?; grep '^scan_flush' $(2)/run.log; \
 	  grep -q '^scan_flush: PASS' $(2)/run.log && test $$status -eq 0
 endef
 
 scan-flush: $(CHECK_SCAN_NETLIST)
 	$(call scan_flush_run,$(CHECK_SCAN_NETLIST),$(SCAN_DIR))
-
-# Write the stitched netlist from the placed layout
-$(CHECKS_DIR)/scan_flush/stitched.v: $(CHECK_PLACED_DEF)
-	@mkdir -p $(@D)
-	SCAN_LEFS="$(CHECK_LEFS)" SCAN_DEF=$< SCAN_NETLIST=$@ \
-	  openroad -no_init -exit scripts/scan_flush/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
-	  || (tail -20 $(@D)/write_netlist.log; echo "scan_flush: FAIL no stitched netlist"; exit 1)
 
 # Four-state reset run of the RTL
 XCHECK_DIR ?= $(CHECKS_DIR)/reset_xcheck
@@ -146,7 +140,7 @@ trunk-report-case:
 clock-report-case:
 	CLOCK_CORNER=slow CLOCK_TOP=skewed CLOCK_SRAM_PINS=0 CLOCK_NETLIST=tests/cases/clock/skewed.v \
 	  CLOCK_SDC=tests/cases/clock/skewed.sdc CLOCK_LIBS="$(CHECK_CELL_SLOW)" \
-	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl
+	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl
 
 gating-share-case:
 	$(CHECK_PYTHON) scripts/gating_share.py --netlist tests/cases/gating/ungated.v --top ungated \
