@@ -660,6 +660,26 @@ enabled register group gated, synthesis gives 27,235 cells at depth 7,
 about 35,400 cells, the nearest to the planned 32,000. The design is not
 padded or cut to reach the size.
 
+At RTL freeze synthesis gives 27,917 cells with its ties (the depth sweep
+above predates the reset fixes of the second review), and the routed
+layout of sign-off run s3 holds 35,476 placed cells, fill, decap and
+taps aside. What layout adds, by cell kind, against the synthesized
+netlist:
+
+================================ ========= ================================================
+cell kind                        added     where
+================================ ========= ================================================
+tie cells                        2,050     every tied SRAM pin (BIST inputs, unused
+                                           enables, delay selects: 2,048 pins) gets a tie
+                                           cell of its own beside it
+buffers                          2,814     clock trees (324), hold (456), port (222),
+                                           fan-out and slew repair (588), SRAM clock delay
+                                           (52), timing repair (the rest)
+inverters                        2,056     clock trees (1,012) and timing repair
+delay cells                      693       hold repair, 591 of them ahead of SRAM inputs
+logic gates                      -55       resizing and logic rebuilt by timing repair
+================================ ========= ================================================
+
 Pass length
 ~~~~~~~~~~~
 

@@ -59,6 +59,16 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - 626,142 + 1,205,201 SRAM
      - 35,476 placed
+   * - s3
+     - 7ae031b (clean clone)
+     - sign-off PASS
+     - +0.442
+     - 0.000
+     - +0.080
+     - none
+     - 0
+     - 626,142 + 1,205,201 SRAM
+     - 35,476 placed
 
 Records
 -------
@@ -68,5 +78,7 @@ Records
   sign-off groups on the layout.
 * ``s2_signoff_pass.rst``: the failures of the first whole sign-off run
   (s1) and the run that passed (s2).
+* ``s3_release_check.rst``: the release check from a clean clone, and what
+  changed before it.
 * ``signoff.csv``: the main figures of s2, written by the sign-off
   command's ``--record``.
