@@ -62,7 +62,8 @@ breaks the 7,559 cells that layout adds down by kind.
 Open after it
 -------------
 
-* The size check's bar comes from the locked limits, whose planned size
-  (64,000) is twice the specification's; listed in ``signoff/pending``.
+* The size check's bar comes from the specification's limits file, whose
+  planned size (64,000) is twice the planned 32,000; listed in
+  ``signoff/pending``.
 * Density is not checked by the sign-off deck, and DRC and LVS take the
   SRAMs as black boxes.
