@@ -14,6 +14,12 @@ checks all passed. ``runs/s3/`` holds the verdict lines and the checks'
 summary lines; the trunk report equals ``runs/s2/trunks.txt`` line for
 line.
 
+The release bars (``signoff run signoff/flim_engine.toml --release``) on
+the same build, with the size item of ``signoff/pending`` in place, also
+gave SIGNOFF PASS with 30 checks passed (``runs/s3/signoff_release_summary.txt``).
+That run leaves out the kit's extra DRC rules for a design of over 10,000
+cells. The plain run above ran them, and they passed.
+
 Timing of the run: synthesis 11 s, floorplan to GDS and views under two
 minutes, the sign-off command 46 minutes, of which DRC took 2,763 s.
 
