@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 32,000 placed cells
-cells = 64000
+# Planned size: about 32,000 placed cells
+cells = 32000
 
 [limits]
 ir_drop_pct = 2.0
@@ -88,3 +88,8 @@ min = 8.0
 [[goal]]
 figure = "bench_frame_end_cycles"
 max = 8399
+
+# Outline fixed at RTL freeze: 2698.92 x 1349.46 um, a 2:1 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3642100
