@@ -49,8 +49,7 @@ proc limit_violations {} {
 }
 
 # Set the routing layers and their capacity
-# Clock nets that reach no register or macro clock pin are the trunk nets,
-# and keep to Metal4 and Metal5. Leaf nets take the signal layers.
+# Trunk nets keep to Metal4 and Metal5, and leaf nets take the signal layers
 proc set_stage_layers {} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
     foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -86,15 +85,15 @@ proc clock_network_nets {} {
     return $nets
 }
 
-# Pick the trunk nets: clock nets that drive a tree buffer or inverter
-# A net whose loads are only flops, SRAM clock pins and clock gates belongs
-# to the last buffer level and routes freely. Antenna diodes are no loads.
+# Pick the trunk nets: clock nets that load a buffer, inverter or clock gate
+# A leaf net is one whose loads are flops and SRAM clock pins alone.
+# Antenna diodes are no loads.
 proc clock_trunk_nets {} {
     set trunks {}
     foreach net [clock_network_nets] {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
-            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
                 lappend trunks $net
                 break
             }

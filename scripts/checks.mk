@@ -121,13 +121,14 @@ check-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,check-floorplan,check-floorplan-case,FAIL keep-out cells)
 	$(call expect_failure,trunk-report,trunk-report-case,FAIL via on Metal3/Metal4)
+	$(call expect_failure,trunk-report-gate,trunk-report-gate-case,core_gate_feed .*FAIL Metal2 wire)
 	$(call expect_failure,clock-report,clock-report-case,core_clk skew)
 	$(call expect_failure,gating-share,gating-share-case,ungated count)
 	$(call expect_failure,scan-flush,scan-flush-case,scan_flush: FAIL)
 	$(call expect_failure,reset-xcheck,reset-xcheck-case,unknown control output)
 	@echo "selftest: PASS every check failed on its bad input"
 
-.PHONY: check-floorplan-case trunk-report-case clock-report-case gating-share-case scan-flush-case reset-xcheck-case
+.PHONY: check-floorplan-case trunk-report-case trunk-report-gate-case clock-report-case gating-share-case scan-flush-case reset-xcheck-case
 
 check-floorplan-case:
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/bad.def $(CHECK_LEF_ARGS) \
@@ -136,6 +137,10 @@ check-floorplan-case:
 trunk-report-case:
 	$(CHECK_PYTHON) scripts/trunk_report.py --def tests/cases/trunk/metal3.def $(CHECK_LEF_ARGS) \
 	  --report $(SELFTEST_DIR)/trunks.txt
+
+trunk-report-gate-case:
+	$(CHECK_PYTHON) scripts/trunk_report.py --def tests/cases/trunk/gate_fed.def $(CHECK_LEF_ARGS) \
+	  --report $(SELFTEST_DIR)/trunks_gate.txt
 
 clock-report-case:
 	CLOCK_CORNER=slow CLOCK_TOP=skewed CLOCK_SRAM_PINS=0 CLOCK_NETLIST=tests/cases/clock/skewed.v \

@@ -23,11 +23,9 @@ HEADER = """\
 Clock trunk nets of {design}
 
 A trunk net is a net of the core_clk or link_clk tree, from the clock port
-through buffers, inverters and clock gates, that drives the input of a clock
-buffer or inverter. A net whose loads are only flops, SRAM clock pins and
-clock gates is a leaf net of the last buffer level and routes freely. A clock
-gate ends a branch like a flop; the net behind it is a trunk net again if it
-drives a buffer. Antenna diodes are no loads.
+through buffers, inverters and clock gates, that loads a clock buffer, an
+inverter or a clock gate. A leaf net is one whose loads are flops and SRAM
+clock pins alone. Antenna diodes are no loads.
 
 Every trunk wire must lie on Metal4 or Metal5 at {double:.2f} um or wider, under
 a rule with double spacing on both layers. Pin access is the exception: a
@@ -367,7 +365,7 @@ class Tree:
                     elif kind != "logic" or not self.layout["components"][instance]["master"].startswith(
                             "sg13g2_antenna"):
                         sinks += 1
-                if buffers:
+                if buffers or gates:
                     trunks.append({"clock": clock, "level": level, "net": net, "buffers": buffers,
                                    "gates": gates, "sinks": sinks})
         return trunks
