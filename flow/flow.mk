@@ -76,7 +76,7 @@ $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/plan.tcl $(LAYOUT_NETLIST) flow/floorplan.tcl
 	  $(PNR) -exit flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || (tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl $(PNR_HOOKS)
+$(PLACE_ODB): $(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl flow/ties.tcl flow/settings.mk $(PNR_HOOKS)
 	mkdir -p $(@D)
 	FLOORPLAN_ODB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(PNR) -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \

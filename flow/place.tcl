@@ -77,6 +77,9 @@ estimate_parasitics -placement
 report_stage global_place
 write_db $stage_dir/${design}_global.odb
 
+# Share tie cells among adjacent tied SRAM pins
+if {$::env(SRAM_TIE_FANOUT) > 0} { source flow/ties.tcl }
+
 # Buffer every switching port
 # Each input then meets one buffer before its logic and each output is driven
 # by one. Ports held by case analysis are skipped.
