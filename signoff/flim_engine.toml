@@ -5,10 +5,14 @@ design = "design.json"
 # Eight SRAMs and about 32,000 cells
 patience = 3
 
+# Build folder of the layout, for a run on another one
+[vars]
+build = "build/flim_engine"
+
 [files]
-synth = "build/flim_engine/synth/flim_engine.v"
-def = "build/flim_engine/final/flim_engine.def"
-gds = "build/flim_engine/final/flim_engine.gds"
+synth = "$build/synth/flim_engine.v"
+def = "$build/final/flim_engine.def"
+gds = "$build/final/flim_engine.gds"
 
 [[mode]]
 name = "func"
