@@ -90,16 +90,18 @@ endif
 # Project checks of the layout and netlists
 CHECK_LAYOUT ?= $(BUILD)
 include scripts/checks.mk
+include scripts/path_groups.mk
 
 # Sign-off
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Sign-off run, then the project's own checks on the same layout
+# Sign-off run, then the project's own checks and the path groups on the same layout
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_LAYOUT=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory path-groups || status=1; \
 	exit $$status
 
 # Continuous integration
