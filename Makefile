@@ -90,6 +90,7 @@ endif
 # Project checks of the layout and netlists
 CHECK_LAYOUT ?= $(BUILD)
 include scripts/checks.mk
+include scripts/handoff.mk
 include scripts/path_groups.mk
 
 # Sign-off

@@ -1,73 +1,303 @@
 Integration notes
 =================
 
-flim_engine is delivered as a hardened block with its GDS, LEF, Liberty
-views at the slow, typical and fast corners, the scan-inserted netlist,
-the SPEF, the constraints of both modes and the long-life grade set-up
-scripts. ``make final`` writes them into ``build/flim_engine/final/`` and
-``build/flim_engine/final/views/``.
+flim_engine is delivered as one hardened block on IHP SG13G2, 2698.92 x
+1349.46 um, with its supply on TopMetal1 and nothing on TopMetal2. It
+counts TDC stamps from the pixel array into histograms and sends a lifetime
+and a photon count for every pixel on the readout link. Limits named here
+are those of the *flim_engine specification*.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the layout if it is not built yet, copies every
+view into ``build/flim_engine/handoff/``, reads each view back against
+its source and writes ``manifest.csv``, which lists every file with
+its sha256, its corner or mode and the make step that wrote it. The step
+fails if any read-back differs. To take the views of another final folder,
+give ``HANDOFF_FROM=FOLDER`` and ``HANDOFF_DIR=FOLDER``.
+
+================================ ================ ==============================================
+file                             corner or mode   checked against
+================================ ================ ==============================================
+``flim_engine.gds``              all              the sign-off DRC and LVS, which read the same
+                                                  file in the final folder
+``flim_engine.lef``              all              the routed DEF (``checks/lef_pins.txt``)
+``flim_engine.v``                func and shift   the RTL, by the equivalence check
+                                                  (``checks/equiv.txt``)
+``lib/flim_engine_slow.lib``     slow, aged       the block's own timing at that corner
+                                                  (``checks/liberty_slow.txt``)
+``lib/flim_engine_typ.lib``      typical          the same (``checks/liberty_typ.txt``)
+``lib/flim_engine_fast.lib``     fast             the same (``checks/liberty_fast.txt``)
+``spef/flim_engine_slow.spef``   slow, max RC     used by the slow Liberty read-back
+``spef/flim_engine_typ.spef``    typical, nominal used by the typical Liberty read-back
+``spef/flim_engine_fast.spef``   fast, min RC     used by the fast Liberty read-back
+``constraints/func.sdc``         func             the sign-off timing of the functional mode
+``constraints/shift.sdc``        shift            the sign-off timing of the scan shift mode
+``constraints/grade/``           func and shift   the grade's own check of the kit
+                                                  (``make grade``)
+``reports/trunks.txt``           all              the trunk rule, and ``make handoff`` fails
+                                                  unless it passes
+``pins.csv``                     all              generated from the routed DEF
+================================ ================ ==============================================
+
+The LEF read-back compares every pin of the LEF with the routed DEF by
+name, direction, use, layer and shape, to the database unit. It also checks
+the outline, that the keep-out and its halo are obstructed on every layer
+from Metal1 to TopMetal1, and that the LEF holds no pin or obstruction on
+TopMetal2.
+
+The equivalence check proves the scan-inserted netlist equal to the RTL
+with ``scan_en`` held at 0 and the scan outputs left out. The scan chains
+themselves are checked by the scan flush simulation (``make scan-flush``).
+
+The Liberty read-back times eight ports at each corner: ``stamp_valid``,
+``stamp_data[0]``, ``stamp_data[159]``, ``stamp_ready``,
+``link_cfg_valid``, ``link_cfg_data[15]``, ``link_out_valid`` and
+``link_out_data[31]``. The block is timed from the netlist, the SPEF of the
+corner and the kit's Liberty files by the layout tool, which writes the
+views. The view is timed alone by OpenSTA, in a top that holds only the
+block's cell. Both sessions propagate the clocks, drive every input with a
+0.0966 ns transition and load every output with 0.18 pF, both points of the
+view's tables. The setup and hold times of the inputs and the clock to
+output times of the outputs, early and late, must agree within 2 ps.
+
+The SPEF files come from the layout tool's extraction with the kit's rules.
+These rules are nominal only, so the slow and fast files carry the nominal
+parasitics with their capacitance scaled by 1.12 and 0.88 in the
+``*C_UNIT`` line, as sign-off does. Resistance stays nominal.
 
 Outline and keep-out
 --------------------
 
-The die is a 2:1 rectangle, 2698.92 x 1349.46 um. Its southwest corner, a
-quarter of the width by a third of the height (0 to 674.73 um by 0 to
-449.82 um), is kept free for the TDC reference PLL. The block places no
-cell, routing or grid there below TopMetal2, and a 20 um halo around it
-holds no cell and no grid. You can route the PLL's own wiring over the
-keep-out on any layer, and over the block on TopMetal2.
+The die is a 2:1 rectangle, 2698.92 x 1349.46 um, with its origin at the
+southwest corner. That corner, 0 to 674.73 um by 0 to 449.82 um, is the
+keep-out for the TDC reference PLL. The block places no cell, routing or
+grid there below TopMetal2, and a 20 um halo (up to 694.73 um by 469.82 um)
+holds no cell and no grid. The LEF obstructs the whole outline, the
+keep-out and its halo included, from Metal1 to TopMetal1, so that no chip
+signal is routed through them. TopMetal2 is free over the whole block, and
+you can route over the block on TopMetal2 alone.
 
 Pins
 ----
 
-============================== ====== ===================================================
-pins                           edge   note
-============================== ====== ===================================================
-``stamp_*``                    south  lane i's 20 data bits and its lane valid grouped,
-                                      lanes 0 to 7 west to east, east of the halo
-``core_clk``, ``core_rst_n``   south  immediately east of the halo; ``core_clk`` on Metal4
-``link_*``, ``link_clk``,      east   below the SRAM row, toward the readout serializer
-``link_rst_n``
-``scan_en``, ``test_mode``,    west   above the keep-out
-``scan_in``, ``scan_out``
-============================== ====== ===================================================
+All signal pins lie on the south, east and west edges, 0.2 um wide and
+0.72 um deep (``link_clk`` 1.44 um deep). The table gives each pin's
+centre along its edge, measured from the block's origin. ``pins.csv`` in
+the hand-off folder lists every pin with its rectangle.
 
-The stamp inputs and ``stamp_ready`` assume the TDC array abuts the south
-edge (3.5 ns outside the block), and the link ports 9 ns outside on
-``link_clk``. Drive every input with a cell no stronger than sg13g2_buf_4,
-and load each output with at most 20 fF.
+.. Pin table: generated by scripts/handoff_pins.py from build/flim_engine/final/flim_engine.def. Do not edit it by hand.
+
+======================= ========= ===== ====== ======================================================
+pins                    direction edge  layer  centre (um)
+======================= ========= ===== ====== ======================================================
+``core_clk``            input     south Metal4 x = 700.80
+``core_rst_n``          input     south Metal2 x = 705.60
+``stamp_lane_valid[0]`` input     south Metal2 x = 748.32
+``stamp_data[19:0]``    input     south Metal2 x = 757.44 (bit 0) to 930.72 (bit 19), pitch 9.12
+``stamp_lane_valid[1]`` input     south Metal2 x = 988.32
+``stamp_data[39:20]``   input     south Metal2 x = 997.44 (bit 20) to 1170.72 (bit 39), pitch 9.12
+``stamp_lane_valid[2]`` input     south Metal2 x = 1228.32
+``stamp_data[59:40]``   input     south Metal2 x = 1237.44 (bit 40) to 1410.72 (bit 59), pitch 9.12
+``stamp_lane_valid[3]`` input     south Metal2 x = 1467.84
+``stamp_data[79:60]``   input     south Metal2 x = 1476.96 (bit 60) to 1650.24 (bit 79), pitch 9.12
+``stamp_valid``         input     south Metal2 x = 1687.68
+``stamp_frame_start``   input     south Metal2 x = 1695.36
+``stamp_frame_end``     input     south Metal2 x = 1703.04
+``stamp_ready``         output    south Metal2 x = 1710.72
+``stamp_lane_valid[4]`` input     south Metal2 x = 1747.68
+``stamp_data[99:80]``   input     south Metal2 x = 1756.80 (bit 80) to 1930.08 (bit 99), pitch 9.12
+``stamp_lane_valid[5]`` input     south Metal2 x = 1987.68
+``stamp_data[119:100]`` input     south Metal2 x = 1996.80 (bit 100) to 2170.08 (bit 119), pitch 9.12
+``stamp_lane_valid[6]`` input     south Metal2 x = 2227.68
+``stamp_data[139:120]`` input     south Metal2 x = 2236.80 (bit 120) to 2410.08 (bit 139), pitch 9.12
+``stamp_lane_valid[7]`` input     south Metal2 x = 2467.68
+``stamp_data[159:140]`` input     south Metal2 x = 2476.80 (bit 140) to 2650.08 (bit 159), pitch 9.12
+``link_out_data[31:0]`` output    east  Metal3 y = 108.36 (bit 0) to 355.74 (bit 31), pitch 7.98
+``link_out_type[1:0]``  output    east  Metal3 y = 363.72 (bit 0) to 371.70 (bit 1), pitch 7.98
+``link_out_valid``      output    east  Metal3 y = 379.68
+``link_out_ready``      input     east  Metal3 y = 387.66
+``link_clk``            input     east  Metal3 y = 395.64
+``link_rst_n``          input     east  Metal3 y = 403.62
+``link_cfg_ready``      output    east  Metal3 y = 411.60
+``link_cfg_valid``      input     east  Metal3 y = 419.58
+``link_cfg_last``       input     east  Metal3 y = 427.56
+``link_cfg_data[15:0]`` input     east  Metal3 y = 435.54 (bit 0) to 555.24 (bit 15), pitch 7.98
+``scan_en``             input     west  Metal3 y = 493.92
+``test_mode``           input     west  Metal3 y = 501.90
+``scan_in[7:0]``        input     west  Metal3 y = 509.88 (bit 0) to 565.74 (bit 7), pitch 7.98
+``scan_out[7:0]``       output    west  Metal3 y = 573.72 (bit 0) to 629.58 (bit 7), pitch 7.98
+======================= ========= ===== ====== ======================================================
+
+.. End of the pin table.
+
+``core_clk`` enters on the south edge at x = 700.80 um on Metal4, 6.07 um
+east of the keep-out's halo and 26.07 um east of the keep-out, so that the
+clock from the PLL at the southwest corner reaches the root of the clock
+tree with the shortest run along the south edge. ``core_rst_n`` lies beside
+it on Metal2. Lane i of the stamp bus has its lane valid and its 20 data
+bits together, lanes 0 to 7 west to east, with the frame markers,
+``stamp_valid`` and ``stamp_ready`` between lanes 3 and 4.
+
+The stamp inputs and ``stamp_ready`` assume that the TDC array abuts the
+south edge, with 3.5 ns outside the block on ``core_clk``. The link ports
+have 9 ns outside the block on ``link_clk``, and the scan ports 20% of the
+period of their chain's clock. The block was timed with every input driven
+by sg13g2_buf_4 and every output loaded with 20 fF. Keep input transitions
+within 0.9 ns on data pins and 0.45 ns on the clock pins, the limits of the
+long-life grade.
+
+Clocks
+------
+
+================ ============ ============================== ======================== =================================
+clock            pin          functional mode                scan shift mode          insertion delay, run s3
+================ ============ ============================== ======================== =================================
+``core_clk``     south, M4    115 MHz (8.695 ns)             20 MHz                   1.668 to 1.876 ns slow,
+                                                                                      0.663 to 0.808 ns fast
+``link_clk``     east, M3     50 MHz (20.0 ns)               20 MHz                   0.963 to 1.066 ns slow,
+                                                                                      0.362 to 0.421 ns fast
+================ ============ ============================== ======================== =================================
+
+The two clocks are asynchronous to each other, and the block needs no phase
+relation between them. Every path between them inside the block passes a
+synchronizer or is qualified by one, and is bounded to one ``core_clk``
+period. The block was closed with a setup uncertainty of 0.26 ns on
+``core_clk`` and 0.6 ns on ``link_clk``, and a hold uncertainty of 0.05 ns
+on both. The insertion
+delays run over every sink, SRAM clock pins included, and the block's
+``core_clk`` skew limit is 0.6 ns.
+
+Both clocks must run whenever a reset is asserted.
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` are active low and asserted
+asynchronously. Each is released through a synchronizer in its own domain
+and reaches the other domain through a second synchronizer. At power-up you
+must assert both together. Each reset, alone or with the other, must be
+asserted for at least 10 ``link_clk`` cycles (200 ns), which is also 23
+``core_clk`` cycles, with both clocks running. The *flim_engine
+specification*, section Resets, derives this length and describes what
+each reset does alone.
+
+At the ports you see these latencies:
+
+================================= ===============================================================
+event                             what the ports do
+================================= ===============================================================
+``core_rst_n`` asserted           ``stamp_ready`` is low at once. Within three ``link_clk``
+                                  cycles the link side sees the reset, ``link_cfg_ready`` goes
+                                  low and ``link_out_valid`` falls at the next ``link_clk``
+                                  edge.
+``core_rst_n`` released           Every SRAM is cleared first, so ``stamp_ready`` first rises
+                                  515 ``core_clk`` edges after the release (516 if the release
+                                  falls in the synchronizer's setup window).
+``link_rst_n`` asserted           ``link_out_valid`` and ``link_cfg_ready`` are low at once.
+``link_rst_n`` released           ``link_cfg_ready`` stays low over the first four ``link_clk``
+                                  rising edges and rises just after the fourth, so the first
+                                  configuration word transfers at the fifth edge. A release
+                                  within the recovery time of an edge is taken one edge later.
+                                  After a release of both resets ``link_cfg_ready`` rises no
+                                  earlier.
+================================= ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Corners and the long-life grade
+-------------------------------
+
+================ ============================ ============================ ============ =====================================
+corner           cell Liberty                 SRAM Liberty                 parasitics   grade derates (late cell, late net,
+                                                                                        early)
+================ ============================ ============================ ============ =====================================
+slow, aged       slow_1p08V_125C              slow_1p08V_125C              max RC       1.1235, 1.05, 0.95
+typical          typ_1p20V_25C                typ_1p20V_25C                nominal      1.05, 1.05, 0.95
+fast             fast_1p32V_m40C              fast_1p32V_m55C              min RC       1.05, 1.05, 0.95
+================ ============================ ============================ ============ =====================================
+
+Note that the kit characterizes the SRAM's fast view at -55 C, where its
+cells' fast corner is at -40 C, so the fast Liberty view of the block mixes
+the two temperatures. The block's fast view names -40 C.
+
+The slow late derate on cells is 5% variation times 7% aging for fifteen
+years (1.05 x 1.07). Sign-off times setup and hold in both modes at the
+aged slow corner and at the fast corner.
+
+The views carry the grade in part. Each view's setup and hold arcs on the
+inputs were written with the grade's derates of its corner, while its
+clock to output arcs hold the plain corner, because the layout tool leaves
+the derates out of a view's output arcs. To time the
+block as it was signed off:
+
+* Source ``constraints/grade/long_life.tcl`` in your constraints at each
+  corner, with ``SIGNOFF_ROLE`` set to ``slow``, ``typical`` or ``fast``,
+  because without it the script can fall back to the aged slow figures. The script derates every cell, the block's instance included, so
+  the block's clock to output arcs take the grade as well.
+* Do not derate the block's setup and hold arcs again (no
+  ``set_timing_derate -cell_check`` on the block), because they hold the
+  grade already.
+* Time with propagated clocks. With ideal clocks the timer takes the
+  block's clock tree delay out of its arcs.
+* Add your own clock uncertainty, port delays, drivers and loads. The
+  views hold none of them.
+
+At the slow corner the cell derate of 1.1235 then also falls on the wires
+inside the block's clock to output arcs, which the block itself derates by
+1.05 only, so the late clock to output times come out a few picoseconds
+pessimistic. At the typical and fast corners cells and wires share one
+factor, and the times equal the block's own. The ``graded`` rows of the
+Liberty read-back of each corner give these figures for the build.
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` time the block
+alone, as sign-off does. They source the grade from ``grade/`` beside them,
+and ``/opt/signoff/sdc.tcl``, installed with the sign-off command, whose
+procedures count each port delay from the mean clock arrival at the
+block's registers. ``constraints/grade/grade.tcl`` checks the grade
+against the installed kit (the derates of each role, and transition limits
+below each Liberty file's default) and writes the double-width,
+double-spacing rule of the clock trunks on Metal4 and Metal5.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). TopMetal2
-belongs to the chip's grid. The drop figures assume that the chip's
-TopMetal2 grid crosses the block's TopMetal1 straps with VDD rails at
-y = 100 + 200k um and VSS rails at y = 200 + 200k um from the block origin
-(k = 0, 1, ...), with a via stack at every crossing. A coarser chip grid
-raises the drop. The static drop limit of the specification is 2% per rail
-for the block alone; in a hierarchy the chip's own share comes on top.
-
-Clocks and resets
------------------
-
-``core_clk`` (115 MHz) and ``link_clk`` (50 MHz) are asynchronous. Both
-resets are active low, asserted asynchronously, and must last at least 10
-``link_clk`` cycles (200 ns) with both clocks running. At power-up assert
-both together. The block's core clock insertion delay is at most 2.7 ns.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 4 um wide
+and 37.8 um apart for each net, with the two nets alternating. Your
+TopMetal2 grid feeds them. The static drop figure assumes east-west
+TopMetal2 rails with VDD at y = 100 + 200k um and VSS at y = 200 + 200k um
+from the block's origin (k = 0, 1, ...), so each net has a rail every
+200 um, and a via stack wherever a rail crosses a strap of its own net.
+Those crossings are the feed points that sign-off reads
+(``signoff/flim_engine.sources.toml``, generated by
+``scripts/feed_points.py`` from the routed DEF). In run s3 sign-off used
+461 VDD and 390 VSS feed points and found a static drop of 0.026%
+(0.31 mV), against the specification's limit of 2% per rail. A coarser
+grid, or rails at other places, gives fewer feed points and a larger drop,
+which must then be checked again. The limit is the block's own, and the
+chip's drop adds to it.
 
 Test
 ----
 
-Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
-hold the ``core_clk`` flops and chain 7 the ``link_clk`` flops. Shift with
-``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 20 MHz. In
-``test_mode`` the reset pins reach every flop directly, and the SRAM ports
-are disabled. Change a reset only away from the shift clock edges.
+The netlist holds full scan in eight chains, ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the
+``link_clk`` flops, and no chain mixes clocks. In run s3 the chains held 112
+to 763 flops, and a flush took 1,574 shift cycles. Shift with ``scan_en`` =
+1 and ``test_mode`` = 1 and both clocks at 20 MHz. The functional mode
+holds both at 0. In ``test_mode`` the reset pins reach every flop directly
+and the SRAM port enables are off. Change a reset only away from the shift
+clock edges.
 
-SRAM BIST
----------
+Memory test
+-----------
 
-The SRAMs' BIST inputs are tied off inside the block, and their ``*_DLY``
-pins are tied to 1. The SRAM contents are cleared by the block after each
-core reset, so no memory test is needed for function.
+The SRAMs' BIST enables and BIST inputs are tied to 0 inside the block,
+their ``*_DLY`` pins are tied to 1, and their port enables are off in
+``test_mode``. The chip therefore has no test access to the memories
+beyond the block's function, and this release has no memory test. This is
+a limitation of the release: a faulty SRAM bit shows only as a wrong
+histogram count in operation. The block writes zero to every SRAM word
+after each release of ``core_rst_n``, so operation always starts from known
+contents.

@@ -126,15 +126,28 @@ $(FINAL_ODB): $(FINAL_DIR)/inputs.sha
 $(FINAL_DEF) $(FINAL_SPEF): $(FINAL_ODB)
 	test -s $@
 
+# Parasitics of each extraction corner
+# The kit's extraction rules are nominal only, so the slow and fast corners
+# take the nominal parasitics with their capacitance times 1.12 and 0.88, as
+# sign-off does. Resistance stays nominal.
+SPEF_CAP_SCALE_slow = 1.12
+SPEF_CAP_SCALE_typ = 1
+SPEF_CAP_SCALE_fast = 0.88
+
+$(FINAL_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_SPEF)
+	sed '1,/^\*C_UNIT /s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_CAP_SCALE_$*) PF/' $< > $@.partial
+	grep -q '^\*C_UNIT $(SPEF_CAP_SCALE_$*) PF$$' $@.partial
+	mv -f $@.partial $@
+
 # Timing views, one session for each corner, and the LEF view
 VIEW_LIBS_slow = $(SLOW_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
 VIEW_LIBS_typ = $(TYP_LIBS)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(FINAL_DIR)/$(DESIGN_NAME)_%.spef flow/views.tcl
 	mkdir -p $(@D)
 	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" FINAL_ODB=$(FINAL_ODB) \
-	  FINAL_SPEF=$(FINAL_SPEF) $(if $(filter slow,$*),VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef) \
+	  FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$*.spef $(if $(filter slow,$*),VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef) \
 	  $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -40 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	test -s $@

@@ -15,6 +15,11 @@ read_lef $::env(SRAM_LEF)
 foreach lib $::env(VIEW_LIBS) { read_liberty -corner $corner $lib }
 read_db $::env(FINAL_ODB)
 
+# Name the grade's corner role
+# The layout tool lists its scenes as handles, not names, so the grade would
+# take every view for the aged slow corner.
+set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
+
 # Read the constraints without the port drivers
 # The driving cell would be counted into every arc of the view, and the
 # integration adds its own drivers.

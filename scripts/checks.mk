@@ -126,6 +126,8 @@ check-selftest:
 	$(call expect_failure,gating-share,gating-share-case,ungated count)
 	$(call expect_failure,scan-flush,scan-flush-case,scan_flush: FAIL)
 	$(call expect_failure,reset-xcheck,reset-xcheck-case,unknown control output)
+	$(call expect_failure,handoff-lef,handoff-lef-case,FAIL pin layers and positions)
+	$(call expect_failure,handoff-liberty,handoff-liberty-case,FAIL slow: 5 port times differ)
 	@echo "selftest: PASS every check failed on its bad input"
 
 .PHONY: check-floorplan-case trunk-report-case trunk-report-gate-case clock-report-case gating-share-case scan-flush-case reset-xcheck-case
@@ -156,3 +158,15 @@ scan-flush-case:
 
 reset-xcheck-case:
 	$(call reset_xcheck_run,tests/cases/reset_xcheck/flim_engine.sv,$(SELFTEST_DIR)/reset_xcheck)
+
+.PHONY: handoff-lef-case handoff-liberty-case
+
+handoff-lef-case:
+	$(CHECK_PYTHON) scripts/handoff_lef.py --lef tests/cases/handoff/moved_pin.lef --def tests/cases/handoff/pins.def \
+	  --tech-lef $(firstword $(CHECK_LEFS)) --report $(SELFTEST_DIR)/handoff_lef.txt
+
+handoff-liberty-case:
+	$(CHECK_PYTHON) scripts/handoff_liberty.py --corner slow --role slow --view tests/cases/handoff/wrong_view.lib \
+	  --netlist tests/cases/handoff/register.v --spef tests/cases/handoff/register.spef --top register \
+	  --libs $(CHECK_CELL_SLOW) --grade constraints/grade/long_life.tcl --port clk:data_in --port clk:data_out \
+	  --case-zero '' --block-timer $(HANDOFF_STA) --view-timer $(HANDOFF_STA) --out $(SELFTEST_DIR)/handoff_liberty
