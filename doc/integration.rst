@@ -17,29 +17,31 @@ its sha256, its corner or mode and the make step that wrote it. The step
 fails if any read-back differs. To take the views of another final folder,
 give ``HANDOFF_FROM=FOLDER`` and ``HANDOFF_DIR=FOLDER``.
 
-================================ ================ ==============================================
-file                             corner or mode   checked against
-================================ ================ ==============================================
-``flim_engine.gds``              all              the sign-off DRC and LVS, which read the same
-                                                  file in the final folder
-``flim_engine.lef``              all              the routed DEF (``checks/lef_pins.txt``)
-``flim_engine.v``                func and shift   the RTL, by the equivalence check
-                                                  (``checks/equiv.txt``)
-``lib/flim_engine_slow.lib``     slow, aged       the block's own timing at that corner
-                                                  (``checks/liberty_slow.txt``)
-``lib/flim_engine_typ.lib``      typical          the same (``checks/liberty_typ.txt``)
-``lib/flim_engine_fast.lib``     fast             the same (``checks/liberty_fast.txt``)
-``spef/flim_engine_slow.spef``   slow, max RC     used by the slow Liberty read-back
-``spef/flim_engine_typ.spef``    typical, nominal used by the typical Liberty read-back
-``spef/flim_engine_fast.spef``   fast, min RC     used by the fast Liberty read-back
-``constraints/func.sdc``         func             the sign-off timing of the functional mode
-``constraints/shift.sdc``        shift            the sign-off timing of the scan shift mode
-``constraints/grade/``           func and shift   the grade's own check of the kit
-                                                  (``make grade``)
-``reports/trunks.txt``           all              the trunk rule, and ``make handoff`` fails
-                                                  unless it passes
-``pins.csv``                     all              generated from the routed DEF
-================================ ================ ==============================================
+====================================== ================ ==============================================
+file                                   corner or mode   checked against
+====================================== ================ ==============================================
+``flim_engine.gds``                    all              the sign-off DRC and LVS, which read the same
+                                                        file in the final folder
+``flim_engine.lef``                    all              the routed DEF (``checks/lef_pins.txt``)
+``flim_engine.v``                      func and shift   the RTL, by the equivalence check
+                                                        (``checks/equiv.txt``)
+``lib/flim_engine_slow.lib``           slow, aged       the block's own timing at that corner
+                                                        (``checks/liberty_slow.txt``)
+``lib/flim_engine_typ.lib``            typical          the same (``checks/liberty_typ.txt``)
+``lib/flim_engine_fast.lib``           fast             the same (``checks/liberty_fast.txt``)
+``spef/flim_engine_slow.spef``         slow, max RC     used by the slow Liberty read-back
+``spef/flim_engine_typ.spef``          typical, nominal used by the typical Liberty read-back
+``spef/flim_engine_fast.spef``         fast, min RC     used by the fast Liberty read-back
+``sdc/flim_engine_MODE_CORNER.sdc``    each mode at     the block timed with the mode's own SDC at
+                                       each corner      that corner (``checks/sdc_MODE_CORNER.txt``)
+``constraints/func.sdc``               func             the sign-off timing of the functional mode
+``constraints/shift.sdc``              shift            the sign-off timing of the scan shift mode
+``constraints/grade/``                 func and shift   the grade's own check of the kit
+                                                        (``make grade``)
+``reports/trunks.txt``                 all              the trunk rule, and ``make handoff`` fails
+                                                        unless it passes
+``pins.csv``                           all              generated from the routed DEF
+====================================== ================ ==============================================
 
 The LEF read-back compares every pin of the LEF with the routed DEF by
 name, direction, use, layer and shape, to the database unit. It also checks
@@ -251,14 +253,42 @@ pessimistic. At the typical and fast corners cells and wires share one
 factor, and the times equal the block's own. The ``graded`` rows of the
 Liberty read-back of each corner give these figures for the build.
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` time the block
-alone, as sign-off does. They source the grade from ``grade/`` beside them,
-and ``/opt/signoff/sdc.tcl``, installed with the sign-off command, whose
-procedures count each port delay from the mean clock arrival at the
-block's registers. ``constraints/grade/grade.tcl`` checks the grade
-against the installed kit (the derates of each role, and transition limits
-below each Liberty file's default) and writes the double-width,
-double-spacing rule of the clock trunks on Metal4 and Metal5.
+``constraints/grade/grade.tcl`` checks the grade against the installed
+kit (the derates of each role, and transition limits below each Liberty
+file's default) and writes the double-width, double-spacing rule of the
+clock trunks on Metal4 and Metal5.
+
+Constraints
+-----------
+
+To time the block alone, read ``sdc/flim_engine_MODE_CORNER.sdc`` from the
+hand-off folder, where MODE is ``func`` or ``shift`` and CORNER is
+``slow``, ``typ`` or ``fast``, with the netlist, the SPEF of that corner
+and the kit's Liberty files of that corner. Each file needs no other
+script. It holds the mode's propagated clocks, case analysis, drivers,
+loads, port delays and exceptions, the grade's transition limits, and the
+grade's derates of its own corner from the table of corners above, so the
+slow files carry the aged late cell derate.
+
+Each port delay counts from the clock pin of one register, named with
+``-reference_pin``, which is the register nearest the mean clock arrival at
+that corner. The files therefore hold for this routed netlist only, and
+the slow, typical and fast files can name different registers.
+``make handoff`` times the block twice for each file, at its corner with the
+hand-off netlist and SPEF and in separate OpenROAD sessions, once with the
+mode's own SDC read as sign-off reads it and once with the written file
+alone. The worst and total
+setup and hold slack of the block, and the worst setup and hold slack at
+every port, must agree within 1 ps (``checks/sdc_MODE_CORNER.txt``). Both
+sessions turn on the timer's recovery, removal and clock gating checks, as
+sign-off does.
+
+The written files are made from ``constraints/func.sdc`` and
+``constraints/shift.sdc``, with which the block was closed and signed off.
+These source the grade from ``grade/`` beside them, and
+``/opt/signoff/sdc.tcl``, installed with the sign-off command, whose
+procedures pick the reference registers in the session that reads them.
+You can read them only where that command is installed.
 
 Power
 -----

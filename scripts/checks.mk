@@ -128,6 +128,7 @@ check-selftest:
 	$(call expect_failure,reset-xcheck,reset-xcheck-case,unknown control output)
 	$(call expect_failure,handoff-lef,handoff-lef-case,FAIL pin layers and positions)
 	$(call expect_failure,handoff-liberty,handoff-liberty-case,FAIL slow: 5 port times differ)
+	$(call expect_failure,handoff-sdc,handoff-sdc-case,FAIL data_out setup)
 	@echo "selftest: PASS every check failed on its bad input"
 
 .PHONY: check-floorplan-case trunk-report-case trunk-report-gate-case clock-report-case gating-share-case scan-flush-case reset-xcheck-case
@@ -159,7 +160,7 @@ scan-flush-case:
 reset-xcheck-case:
 	$(call reset_xcheck_run,tests/cases/reset_xcheck/flim_engine.sv,$(SELFTEST_DIR)/reset_xcheck)
 
-.PHONY: handoff-lef-case handoff-liberty-case
+.PHONY: handoff-lef-case handoff-liberty-case handoff-sdc-case
 
 handoff-lef-case:
 	$(CHECK_PYTHON) scripts/handoff_lef.py --lef tests/cases/handoff/moved_pin.lef --def tests/cases/handoff/pins.def \
@@ -170,3 +171,10 @@ handoff-liberty-case:
 	  --netlist tests/cases/handoff/register.v --spef tests/cases/handoff/register.spef --top register \
 	  --libs $(CHECK_CELL_SLOW) --grade constraints/grade/long_life.tcl --port clk:data_in --port clk:data_out \
 	  --case-zero '' --block-timer $(HANDOFF_STA) --view-timer $(HANDOFF_STA) --out $(SELFTEST_DIR)/handoff_liberty
+
+handoff-sdc-case:
+	$(CHECK_PYTHON) scripts/handoff_sdc.py check --mode func --corner slow --kit-corner slow_1p08V_125C --role slow \
+	  --sdc tests/cases/handoff/register.sdc --written tests/cases/handoff/register_written.sdc \
+	  --netlist tests/cases/handoff/register.v --spef tests/cases/handoff/register.spef --top register \
+	  --libs $(CHECK_CELL_SLOW) --lefs "$(CHECK_LEFS)" --timer "$(HANDOFF_SDC_TIMER)" --port data_in --port data_out \
+	  --work $(SELFTEST_DIR)/handoff_sdc --report $(SELFTEST_DIR)/handoff_sdc.txt

@@ -31,12 +31,22 @@ HANDOFF_RC_fast     = min RC (capacitance x 0.88)
 
 HANDOFF_CONSTRAINTS = func.sdc shift.sdc grade/long_life.tcl grade/grade.tcl grade/grade.mk
 
+# Self-contained SDC of each mode and corner, written and timed by the timer
+# that sign-off reads the constraints with
+HANDOFF_MODES         ?= func shift
+HANDOFF_SDC_TIMER     ?= $(OPENROAD) -threads $(HANDOFF_THREADS)
+HANDOFF_SDC_TOLERANCE ?= 0.001
+HANDOFF_SDC_PORTS     ?= stamp_valid stamp_data[159] stamp_ready link_cfg_valid link_out_valid link_out_data[31]
+HANDOFF_SDC_NAMES      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_$(corner).spef) \
   $(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_CONSTRAINTS)) \
+  $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$(name).sdc) \
   $(HANDOFF_DIR)/reports/trunks.txt $(HANDOFF_DIR)/pins.csv
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/lef_pins.txt $(HANDOFF_DIR)/checks/equiv.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/liberty_$(corner).txt)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/checks/liberty_$(corner).txt) \
+  $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_DIR)/checks/sdc_$(name).txt)
 
 # A final folder other than this build's own is taken as it is
 HANDOFF_NEEDS_FINAL = $(if $(filter $(abspath $(FINAL_DIR)),$(abspath $(HANDOFF_FROM))),final)
@@ -121,6 +131,30 @@ $(HANDOFF_DIR)/checks/liberty_%.txt: $(HANDOFF_DIR)/lib/$(DESIGN_NAME)_%.lib $(H
 	  --view-timer $(HANDOFF_STA) --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_WORK)/liberty_$*
 	cp $(HANDOFF_WORK)/liberty_$*/liberty_$*.txt $@
 
+# Write each mode's SDC as evaluated on the routed netlist at each corner,
+# then time the block with it and with the mode's own SDC, one session each
+handoff_sdc_arguments = --mode $(1) --corner $(2) --kit-corner $(firstword $(HANDOFF_CORNER_$(2))) \
+  --role $(HANDOFF_ROLE_$(2)) --sdc constraints/$(1).sdc --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+  --spef $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_$(2).spef --libs "$(VIEW_LIBS_$(2))" \
+  --lefs "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" --top $(DESIGN_NAME) --timer "$(HANDOFF_SDC_TIMER)" \
+  --work $(HANDOFF_WORK)/sdc_$(1)_$(2)
+
+define handoff_sdc_rules
+$$(HANDOFF_DIR)/sdc/$$(DESIGN_NAME)_$(1)_%.sdc: $$(HANDOFF_DIR)/$$(DESIGN_NAME).v $$(HANDOFF_DIR)/spef/$$(DESIGN_NAME)_%.spef \
+    constraints/$(1).sdc constraints/grade/long_life.tcl scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(HANDOFF_PYTHON) scripts/handoff_sdc.py write $$(call handoff_sdc_arguments,$(1),$$*) --output $$@
+
+$$(HANDOFF_DIR)/checks/sdc_$(1)_%.txt: $$(HANDOFF_DIR)/sdc/$$(DESIGN_NAME)_$(1)_%.sdc
+	@mkdir -p $$(@D)
+	$$(HANDOFF_PYTHON) scripts/handoff_sdc.py check $$(call handoff_sdc_arguments,$(1),$$*) --written $$< \
+	  $$(foreach port,$$(HANDOFF_SDC_PORTS),--port '$$(port)') --tolerance $$(HANDOFF_SDC_TOLERANCE) \
+	  --report $$(HANDOFF_WORK)/sdc_$(1)_$$*/check.txt
+	cp $$(HANDOFF_WORK)/sdc_$(1)_$$*/check.txt $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(mode))))
+
 # List every file with its checksum, corner or mode, and the step that wrote it
 handoff_entry = --entry '$(strip $(1))|$(strip $(2))|$(strip $(3))'
 
@@ -136,6 +170,9 @@ HANDOFF_MANIFEST = \
   $(call handoff_entry,constraints/shift.sdc,shift,copied from constraints/shift.sdc) \
   $(foreach file,$(filter grade/%,$(HANDOFF_CONSTRAINTS)), \
     $(call handoff_entry,constraints/$(file),func and shift,copied from constraints/$(file))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(call handoff_entry,sdc/$(DESIGN_NAME)_$(mode)_$(corner).sdc,$(mode) at $(HANDOFF_CORNER_$(corner)),make handoff: scripts/handoff_sdc.py from constraints/$(mode).sdc) \
+    $(call handoff_entry,checks/sdc_$(mode)_$(corner).txt,$(mode) at $(HANDOFF_CORNER_$(corner)),make handoff: scripts/handoff_sdc.py))) \
   $(call handoff_entry,reports/trunks.txt,all corners,make trunk-report: scripts/trunk_report.py) \
   $(call handoff_entry,pins.csv,all corners,make handoff: scripts/handoff_pins.py) \
   $(call handoff_entry,checks/lef_pins.txt,all corners,make handoff: scripts/handoff_lef.py) \
