@@ -20,6 +20,9 @@ def main():
     parser.add_argument("--sim", default="poppy")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--define", action="append", default=[], help="extra define for the bench")
+    parser.add_argument("--replace", action="append", default=[],
+                        help="FILE=COPY: simulate COPY in place of the design file FILE")
     args = parser.parse_args()
 
     if not os.path.exists(args.design):
@@ -37,9 +40,15 @@ def main():
         words.append(f"+incdir+{folder}")
     for folder in bench.get("inc") or []:
         words.append(f"+incdir+{folder}")
-    for define in (design.get("defines") or []) + (bench.get("defines") or []):
+    for define in (design.get("defines") or []) + (bench.get("defines") or []) + args.define:
         words.append(f"+define+{define}")
-    words += design["files"] + bench["files"]
+    files = list(design["files"])
+    for pair in args.replace:
+        original, copy = pair.split("=", 1)
+        if original not in files:
+            sys.exit(f"bench_run: {original} is no design file")
+        files[files.index(original)] = copy
+    words += files + bench["files"]
     for model in KIT_MODELS:
         words += ["-v", model]
     file_list = os.path.join(args.out, "files.f")

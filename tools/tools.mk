@@ -72,6 +72,11 @@ SIM_SEED ?= 1
 BENCH_CMD = python3 tools/bench_run.py --design $(DESIGN_JSON) --sim "$(SIM)" \
   --seed $(SIM_SEED) --out $(BENCH_DIR)
 
+# The testbench with extra defines and design files swapped: defines,
+# FILE=COPY pairs, output folder
+bench_variant_run = python3 tools/bench_run.py --design $(DESIGN_JSON) --sim "$(SIM)" \
+  --seed $(SIM_SEED) $(foreach define,$(1),--define $(define)) $(foreach pair,$(2),--replace $(pair)) --out $(3)
+
 # One simulator run of a file list: files, top, seed
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
