@@ -53,6 +53,26 @@ The SRAM model in ``tb/models`` returns the old word XOR 0xA5A5_5A5A for a
 read of a word that is written at the same edge, so the forwarding is
 tested as the silicon behaves, not as an ideal model hides it.
 
+The grant order of the bank arbiters shows at no port, because a bin counts
+the same whatever order its stamps arrive in. The testbench checks it when
+it is compiled with the define ``CROSSBAR_ORDER_CHECK``, which
+``make crossbar-order`` does on the RTL. Every run then reads each
+arbiter's requests, limit, grants and slot selects by hierarchical name at
+the falling edge of ``core_clk``, and compares them with a reference of the
+rotation in the specification's crossbar section. The reference pointer of
+each bank is at lane 0 while the crossbar is in reset, the lanes from the
+pointer up are served first, the k-th lane served takes slot k, and the
+pointer moves past the last lane granted. The sign-off runs leave the define
+out, because their testbench may reach only the ports, and the netlists and
+the flattened design that the mutant runs simulate keep none of these names.
+
+The check found that the arbiters of the frozen RTL served their lanes from
+lane 0 in every cycle. The pointer register stepped, but it marked the lanes
+above the last grant as behind, where the lane order expects the lanes
+below the pointer. The pointer update now marks the last lane granted and
+those below it, and the check passes in all eleven runs. On the RTL before
+the fix it failed in eight of them.
+
 Figures of the workload and conflict-free runs (sign-off run s3): 6.909
 sustained and 8.000 conflict-free updates a cycle, and a pass of 8,257
 cycles.
@@ -100,7 +120,9 @@ round-robin pointer of one arbiter not stepping  Each cycle's grant count and th
                                                  choice of lanes changes. The same number of
                                                  updates reach the bins in every cycle, and
                                                  the histograms, counters and port timing stay
-                                                 the same.
+                                                 the same. ``make crossbar-order`` catches
+                                                 it: its self-test plants this mutant in
+                                                 every arbiter, and all eleven runs fail.
 ================================================ ==========================================
 
 Project checks

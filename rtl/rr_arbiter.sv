@@ -72,8 +72,8 @@ module rr_arbiter (
     end
     for (int lane = 0; lane < 8; lane++) begin
       behind_next[lane] = 1'b0;
-      for (int earlier = 0; earlier < lane; earlier++) begin
-        behind_next[lane] = behind_next[lane] | last_grant[earlier];
+      for (int later = lane; later < 8; later++) begin
+        behind_next[lane] = behind_next[lane] | last_grant[later];
       end
     end
     if (last_grant[7] || last_grant == 8'h00) begin

@@ -42,9 +42,9 @@ SIM_MODELS   ?= tb/models/$(CHECK_SRAM).sv tb/models/sg13g2_slgcp_1.sv
 CHECK_CELL_MODELS ?= $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_SRAM_MODEL  ?= tb/models/$(CHECK_SRAM).sv
 
-.PHONY: checks check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck check-selftest
+.PHONY: checks check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck crossbar-order check-selftest
 
-checks: check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck
+checks: check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck crossbar-order
 
 # Placed layout against the floorplan and scan targets
 check-floorplan:
@@ -105,6 +105,19 @@ endef
 reset-xcheck:
 	$(call reset_xcheck_run,$(RTL_SOURCES) $(SIM_MODELS),$(XCHECK_DIR))
 
+# Grant order of every bank arbiter, read by name inside the RTL
+# The sign-off runs of the testbench may not reach inside the design, so
+# this check runs the testbench once more on the RTL with it compiled in.
+CROSSBAR_ORDER_DIR ?= $(CHECKS_DIR)/crossbar_order
+
+crossbar-order:
+	@rm -rf $(CROSSBAR_ORDER_DIR); mkdir -p $(CROSSBAR_ORDER_DIR)
+	$(call bench_variant_run,CROSSBAR_ORDER_CHECK,,$(CROSSBAR_ORDER_DIR))
+	@for log in $(CROSSBAR_ORDER_DIR)/run*.log; do \
+	  grep -q 'crossbar order check on' $$log || { echo "crossbar_order: FAIL the check was not compiled into $$log"; exit 1; }; \
+	done
+	@echo "crossbar_order: PASS every run checked each bank arbiter's grants"
+
 # Each check must fail on its bad input
 SELFTEST_DIR ?= $(CHECKS_DIR)/selftest
 
@@ -126,12 +139,13 @@ check-selftest:
 	$(call expect_failure,gating-share,gating-share-case,ungated count)
 	$(call expect_failure,scan-flush,scan-flush-case,scan_flush: FAIL)
 	$(call expect_failure,reset-xcheck,reset-xcheck-case,unknown control output)
+	$(call expect_failure,crossbar-order,crossbar-order-case,arbiter: requests)
 	$(call expect_failure,handoff-lef,handoff-lef-case,FAIL pin layers and positions)
 	$(call expect_failure,handoff-liberty,handoff-liberty-case,FAIL slow: 5 port times differ)
 	$(call expect_failure,handoff-sdc,handoff-sdc-case,FAIL data_out setup)
 	@echo "selftest: PASS every check failed on its bad input"
 
-.PHONY: check-floorplan-case trunk-report-case trunk-report-gate-case clock-report-case gating-share-case scan-flush-case reset-xcheck-case
+.PHONY: check-floorplan-case trunk-report-case trunk-report-gate-case crossbar-order-case clock-report-case gating-share-case scan-flush-case reset-xcheck-case
 
 check-floorplan-case:
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/bad.def $(CHECK_LEF_ARGS) \
@@ -178,3 +192,10 @@ handoff-sdc-case:
 	  --netlist tests/cases/handoff/register.v --spef tests/cases/handoff/register.spef --top register \
 	  --libs $(CHECK_CELL_SLOW) --lefs "$(CHECK_LEFS)" --timer "$(HANDOFF_SDC_TIMER)" --port data_in --port data_out \
 	  --work $(SELFTEST_DIR)/handoff_sdc --report $(SELFTEST_DIR)/handoff_sdc.txt
+
+crossbar-order-case:
+	@rm -rf $(SELFTEST_DIR)/crossbar; mkdir -p $(SELFTEST_DIR)/crossbar
+	sed "s/(request != 8'h00) && (limit/1'b0 && (limit/" rtl/rr_arbiter.sv > $(SELFTEST_DIR)/crossbar/rr_arbiter.sv
+	grep -q "pointer_step = 1'b0" $(SELFTEST_DIR)/crossbar/rr_arbiter.sv
+	$(call bench_variant_run,CROSSBAR_ORDER_CHECK,rtl/rr_arbiter.sv=$(SELFTEST_DIR)/crossbar/rr_arbiter.sv,$(SELFTEST_DIR)/crossbar); \
+	  status=$$?; grep -h 'arbiter: requests' $(SELFTEST_DIR)/crossbar/run*.log | head -3; exit $$status

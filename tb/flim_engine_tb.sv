@@ -221,6 +221,69 @@ module flim_engine_tb;
     out_data_s  = link_out_data;
   end
 
+`ifdef CROSSBAR_ORDER_CHECK
+  // Arbiter grant order
+  // The requests and grants of the bank arbiters show at no port, so this
+  // check reads them by hierarchical name. Define CROSSBAR_ORDER_CHECK only
+  // for runs on the RTL, because the netlists lose these names.
+  logic [2:0] arbiter_pointer [8];
+
+  initial begin
+    $display("crossbar order check on: every bank arbiter against the round-robin rule");
+  end
+
+  function automatic void check_arbiter(input int bank, input logic [7:0] request,
+                                        input logic [2:0] limit, input logic [7:0] grant,
+                                        input logic [31:0] slot_select);
+    logic [7:0]  expected;
+    logic [31:0] expected_slots;
+    int          granted;
+    int          lane;
+    int          last_lane;
+
+    // Serve the lanes from the pointer up, then those below it
+    expected = 8'h00;
+    expected_slots = 32'h0;
+    granted = 0;
+    last_lane = -1;
+    for (int step = 0; step < 8; step++) begin
+      lane = (int'(arbiter_pointer[bank]) + step) % 8;
+      if (request[lane] && granted < int'(limit)) begin
+        expected[lane] = 1'b1;
+        expected_slots[8*granted + lane] = 1'b1;
+        granted++;
+        last_lane = lane;
+      end
+    end
+
+    checks++;
+    if (grant != expected || slot_select != expected_slots) begin
+      fail($sformatf("bank %0d arbiter: requests %08b, limit %0d, pointer %0d: %s", bank,
+                     request, limit, arbiter_pointer[bank],
+                     $sformatf("expected grants %08b slots 0x%08h, seen grants %08b slots 0x%08h",
+                               expected, expected_slots, grant, slot_select)));
+    end
+
+    // Move the pointer past the last lane granted
+    if (last_lane >= 0) begin
+      arbiter_pointer[bank] = 3'((last_lane + 1) % 8);
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (dut.u_crossbar.rst_n !== 1'b1) begin
+      for (int bank = 0; bank < 8; bank++) arbiter_pointer[bank] = 3'd0;
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (dut.u_crossbar.pending[bank] != 8'h00) begin
+          check_arbiter(bank, dut.u_crossbar.pending[bank], dut.u_crossbar.limit[bank],
+                        dut.u_crossbar.grant[bank], dut.u_crossbar.slot_select[bank]);
+        end
+      end
+    end
+  end
+`endif
+
   // Reference state: registers, frame, histograms
 
   logic [11:0] r_offset;
