@@ -69,6 +69,7 @@ export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export PLACE_DENSITY = 0.62
 export SRAM_TIE_FANOUT = 8
 export SRAM_TIE_SPAN = 40.0
+export SRAM_TIE_GAP = 2.0
 export SETUP_MARGIN = 0.0
 export MAX_UTILIZATION = 80
 

@@ -4,7 +4,7 @@
 # Synthesis groups tied pins in netlist order, so a tie net can run from
 # one SRAM to another, and the repair then gives every such pin a tie cell
 # of its own. Here the tied pins of each SRAM edge are taken in order along
-# the edge and split into groups of adjacent pins of one level, at most
+# the edge and split into groups of nearby pins of one level, at most
 # SRAM_TIE_FANOUT pins and SRAM_TIE_SPAN um long. Each group gets one tie
 # cell outside the edge at its middle pin, and its net is marked dont_touch
 # so that no later repair splits it again.
@@ -13,6 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set tie_masters [dict create hi [[ord::get_db] findMaster sg13g2_tiehi] lo [[ord::get_db] findMaster sg13g2_tielo]]
 set tie_pins [dict create hi L_HI lo L_LO]
 set span_limit [expr {round($::env(SRAM_TIE_SPAN) * $dbu)}]
+set gap_limit [expr {round($::env(SRAM_TIE_GAP) * $dbu)}]
 set old_drivers {}
 
 # Find the level of a net that a tie cell drives, through buffers and inverters
@@ -60,19 +61,42 @@ foreach sram [$block getInsts] {
         $iterm disconnect
     }
 
-    # Split each level into groups of adjacent pins
+    # Split each level into groups of nearby pins
+    # Two pins of one group stay SRAM_TIE_GAP um apart at least: where the
+    # router joins neighbouring pins of one net directly, it leaves a notch
+    # against the pin shapes that breaks the kit's Metal2 spacing rule.
     dict for {level entries} $pins {
         set groups {}
-        set group {}
+        set open {}
         foreach entry [lsort -integer -index 0 $entries] {
-            if {[llength $group] == $::env(SRAM_TIE_FANOUT)
-                || ([llength $group] && [lindex $entry 0] - [lindex $group 0 0] > $span_limit)} {
-                lappend groups $group
-                set group {}
+            set along [lindex $entry 0]
+            set chosen -1
+            set index 0
+            foreach group $open {
+                if {$along - [lindex $group end 0] >= $gap_limit && $along - [lindex $group 0 0] <= $span_limit} {
+                    set chosen $index
+                    break
+                }
+                incr index
             }
-            lappend group $entry
+            if {$chosen < 0} {
+                lappend open [list $entry]
+            } else {
+                lset open $chosen [concat [lindex $open $chosen] [list $entry]]
+            }
+
+            # Close the groups that are full or that no later pin can join
+            set still {}
+            foreach group $open {
+                if {[llength $group] == $::env(SRAM_TIE_FANOUT) || $along - [lindex $group 0 0] > $span_limit} {
+                    lappend groups $group
+                } else {
+                    lappend still $group
+                }
+            }
+            set open $still
         }
-        if {[llength $group]} { lappend groups $group }
+        lappend groups {*}$open
 
         # Place one tie cell beside the middle pin of each group
         foreach group $groups {
