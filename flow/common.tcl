@@ -102,6 +102,71 @@ proc clock_trunk_nets {} {
     return $trunks
 }
 
+# Move the cells off the supply grid where a trunk pin lies
+# Under each TopMetal1 strap the grid drops a via stack onto every rail, so
+# Metal4 there has a pad every row, and each Metal5 strap covers the rows
+# beneath it. A trunk pin under either has no straight way up to a free
+# track, and the router steps it aside on Metal3. A cell with such a pin
+# moves sideways off a column, or one row off a Metal5 strap, and the cells
+# are legalized again.
+proc move_trunk_cells_off_grid {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clearance_x [expr {round(2 * $::env(TRACK_PITCH_X) * $dbu)}]
+    set clearance_y [expr {round(2 * $::env(TRACK_PITCH_Y) * $dbu)}]
+    set columns {}
+    set bands {}
+    foreach supply [$block getNets] {
+        if {[$supply getSigType] ni {POWER GROUND}} { continue }
+        foreach swire [$supply getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} { continue }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "TopMetal1"} {
+                    lappend columns [list [expr {[$box xMin] - $clearance_x}] [expr {[$box xMax] + $clearance_x}]]
+                } elseif {$layer eq "Metal5" && [$box getDX] > [$box getDY]} {
+                    lappend bands [list [$box xMin] [expr {[$box yMin] - $clearance_y}] [$box xMax] [expr {[$box yMax] + $clearance_y}]]
+                }
+            }
+        }
+    }
+    for {set round 1} {$round <= 3} {incr round} {
+        set moves [dict create]
+        foreach net [clock_trunk_nets] {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [dict exists $moves $inst]} { continue }
+                set pin [$iterm getBBox]
+                foreach column $columns {
+                    lassign $column low high
+                    if {[$pin xMax] <= $low || [$pin xMin] >= $high} { continue }
+                    set left [expr {[$pin xMax] - $low}]
+                    set right [expr {$high - [$pin xMin]}]
+                    dict set moves $inst [list [expr {$left < $right ? -$left : $right}] 0]
+                    break
+                }
+                if {[dict exists $moves $inst]} { continue }
+                foreach band $bands {
+                    lassign $band x1 y1 x2 y2
+                    if {[$pin xMax] <= $x1 || [$pin xMin] >= $x2 || [$pin yMax] <= $y1 || [$pin yMin] >= $y2} { continue }
+                    set row [[$inst getMaster] getHeight]
+                    set up [expr {([$pin yMin] + [$pin yMax]) / 2 > ($y1 + $y2) / 2}]
+                    dict set moves $inst [list 0 [expr {$up ? $row : -$row}]]
+                    break
+                }
+            }
+        }
+        puts "grid: round $round, [dict size $moves] cells with a trunk pin under the supply grid"
+        if {![dict size $moves]} { return }
+        dict for {inst shift} $moves {
+            lassign [$inst getLocation] x y
+            lassign $shift dx dy
+            $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+        }
+        detailed_placement
+    }
+}
+
 # Give every trunk pin a straight via stack up to Metal4
 # Left to itself, the router steps a trunk pin's vias aside on Metal2 and
 # Metal3 to reach a free Metal4 track, mostly where two trunk pins lie a
@@ -277,10 +342,40 @@ proc stack_trunk_pins {{first {}}} {
     puts "stack: $placed pin stacks on [dict size $stacks] trunk nets, $crowded without a clear place"
 }
 
-# List the trunk nets with a via below Metal4 off their own stacks
+# Take the routed trunk nets' vias below Metal4 as their stacks
+# A later session knows no stacks of its own, so the check after its
+# routing holds each trunk net to the vias it had before.
+proc note_trunk_stacks {} {
+    set top_level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
+    set ::trunk_stacks [dict create]
+    foreach net [clock_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        set cuts {}
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set point {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                if {[[[$decoder getTechVia] getBottomLayer] getRoutingLevel] < $top_level} {
+                    lappend cuts [list {*}$point {*}$point {*}$point]
+                }
+            }
+        }
+        dict set ::trunk_stacks [$net getName] $cuts
+    }
+    puts "stack: [dict size $::trunk_stacks] routed trunk nets noted with their stacks"
+}
+
+# List the trunk nets with a via below Metal4 off their own stacks, or a wire there
 proc trunk_stack_faults {} {
     set block [ord::get_db_block]
     set top_level [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
+    set step_limit [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
     set faults {}
     dict for {name cuts} $::trunk_stacks {
         set wire [[$block findNet $name] getWire]
@@ -292,14 +387,22 @@ proc trunk_stack_faults {} {
         foreach cut $cuts {
             foreach {x y} $cut { dict set places "$x $y" 1 }
         }
+        # A wire below Metal4 longer than a stack's step is a fault too
         set decoder [odb::dbWireDecoder]
         $decoder begin $wire
         set point {}
+        set previous {}
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op == $odb::dbWireDecoder_POINT} {
-                set point [$decoder getPoint]
-            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-                set point [lrange [$decoder getPoint_ext] 0 1]
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set previous {}
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+                if {[llength $previous] && [[$decoder getLayer] getRoutingLevel] < $top_level
+                    && abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1]) > $step_limit} {
+                    lappend faults $name
+                    break
+                }
+                set previous $point
             } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
                 set bottom [[[$decoder getTechVia] getBottomLayer] getRoutingLevel]
                 if {$bottom < $top_level && ![dict exists $places $point]} {
@@ -310,6 +413,42 @@ proc trunk_stack_faults {} {
         }
     }
     return $faults
+}
+
+# Find where a wire's Metal3 or Metal4 segments meet one of some windows
+proc wire_in_windows {wire windows} {
+    set box [$wire getBBox]
+    if {$box eq "" || $box eq "NULL"} { return {} }
+    set near {}
+    foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} { lappend near $window }
+    }
+    if {![llength $near]} { return {} }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set previous {}
+            continue
+        }
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} { continue }
+        set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {![llength $previous]} { set previous $point }
+        if {[[$decoder getLayer] getName] in {Metal3 Metal4}} {
+            lassign $previous ax ay
+            lassign $point bx by
+            foreach window $near {
+                lassign $window x1 y1 x2 y2
+                if {max($ax, $bx) >= $x1 && min($ax, $bx) <= $x2 && max($ay, $by) >= $y1 && min($ay, $by) <= $y2} {
+                    return $window
+                }
+            }
+        }
+        set previous $point
+    }
+    return {}
 }
 
 # Stack and route again the trunk nets that left their stacks
@@ -324,7 +463,7 @@ proc restack_trunks_in_detail {} {
     set pitch_y [expr {round($::env(TRACK_PITCH_Y) * [$block getDbUnitsPerMicron])}]
     for {set round 1} {$round <= 4} {incr round} {
         set faults [trunk_stack_faults]
-        puts "stack: round $round, [llength $faults] trunk nets off their stacks"
+        puts "stack: round $round, [llength $faults] trunk nets off their stacks: [lrange $faults 0 7]"
         if {![llength $faults]} { return }
 
         # Take up the faulty nets and their neighbours
@@ -358,10 +497,28 @@ proc restack_trunks_in_detail {} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             dict unset ::trunk_stacks $name
         }
+
+        # Take up the signal wires on Metal3 and Metal4 beside the failed stacks
+        # They hold the tracks that the stacks need, and they route again after
+        # the trunk nets.
+        set windows {}
+        foreach top $tops {
+            lassign $top x y
+            lappend windows [list [expr {$x - 4 * $pitch_x}] [expr {$y - 3 * $pitch_y}] \
+                                 [expr {$x + 4 * $pitch_x}] [expr {$y + 3 * $pitch_y}]]
+        }
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL" || [dict exists $::trunk_stacks [$net getName]]} { continue }
+            if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} { continue }
+            if {![llength [wire_in_windows $wire $windows]]} { continue }
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
         stack_trunk_pins $faults
         route_nets_first $faults -output_drc $::stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
             -or_seed $::env(ROUTE_SEED) -verbose 1
-        puts "stack: round $round routed [llength [lsort -unique $redo]] trunk nets again, [detailed_route_num_drvs] router violations"
+        puts "stack: round $round routed [llength [lsort -unique $redo]] trunk nets and $cleared signal nets again, [detailed_route_num_drvs] router violations"
     }
 }
 

@@ -19,10 +19,12 @@ set block [ord::get_db_block]
 build_clock_trees $::env(CTS_SKEW_BOUND) {*}$::env(CTS_ARGS)
 
 # Give a clock with too few sinks for a tree its own buffer
+# The antenna repair after routing may add a diode to the root net, so a
+# root with eight loads, the fanout limit, gets the buffer as well.
 foreach clock {core_clk link_clk} {
     set net [[$block findBTerm $clock] getNet]
     set loads [llength [$net getITerms]]
-    if {$loads > 8} {
+    if {$loads >= 8} {
         puts "cts: $clock root drives $loads pins, adding a root buffer"
         insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [$net getName] \
             -buffer_name ${clock}_root -net_name ${clock}_root
@@ -115,6 +117,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(
 repair_limits
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
+move_trunk_cells_off_grid
 check_placement
 estimate_parasitics -placement
 report_clock_sinks cts

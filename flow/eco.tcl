@@ -9,6 +9,7 @@ source flow/common.tcl
 read_stage $::env(ROUTED_ODB)
 read_propagated_sdc
 set_stage_layers
+hold_trunk_layers [get_nets [lmap net [clock_trunk_nets] { $net getName }]] $::env(TRUNK_LAYERS)
 use_extraction_rules $::env(RCX_RULES)
 
 # Count what the extracted layout still misses
@@ -30,6 +31,16 @@ set misses [eco_violations]
 # miss left, because sign-off extracts the slow corner at 1.12 times this
 # stage's capacitance, so slews just under the limit here can fail there.
 if {$misses > 0 || $::env(ECO_ALWAYS_REPAIR)} {
+    # Note where the cells of the trunk nets stand, and their stacks
+    note_trunk_stacks
+    set trunk_cells [dict create]
+    foreach net [clock_trunk_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            dict set trunk_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        }
+    }
+
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
     repair_limits
@@ -37,6 +48,19 @@ if {$misses > 0 || $::env(ECO_ALWAYS_REPAIR)} {
     detailed_placement
     check_placement
     global_route -end_incremental
+
+    # Stack again the trunk nets whose cells the repair moved, resized or added
+    # The router would join their changed pins on Metal2 and Metal3.
+    foreach net [clock_trunk_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+            if {![dict exists $trunk_cells [$inst getName]] || [dict get $trunk_cells [$inst getName]] ne $now} {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                break
+            }
+        }
+    }
     stack_trunk_pins
     detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
         -or_seed $::env(ROUTE_SEED) -verbose 1
