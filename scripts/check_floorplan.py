@@ -768,7 +768,12 @@ def output_pin_net(netlist, instance):
     return None
 
 
-def leads_to_scan(netlist, net, chain, depth=8):
+# Timing repair can string a dozen buffers and inverters between a flop's Q
+# and the next scan input, where Q also feeds logic
+SCAN_BUFFER_DEPTH = 32
+
+
+def leads_to_scan(netlist, net, chain, depth=SCAN_BUFFER_DEPTH):
     if net is None or depth == 0:
         return False
     for instance, pin in netlist.loads.get(net, []):

@@ -16,7 +16,12 @@ def clean(net):
     return net.replace("\\", "").replace(" ", "")
 
 
-def leads_to_scan(loads, aliases, net, target, depth=8):
+# Timing repair can string a dozen buffers and inverters between a flop's Q
+# and the next scan input, where Q also feeds logic
+SCAN_BUFFER_DEPTH = 32
+
+
+def leads_to_scan(loads, aliases, net, target, depth=SCAN_BUFFER_DEPTH):
     if depth == 0:
         return False
     for name in [net] + aliases.get(net, []):
