@@ -69,6 +69,36 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - 626,142 + 1,205,201 SRAM
      - 35,476 placed
+   * - c1
+     - 02d68f2 (trunk rule through clock gates)
+     - final (routed, filled, GDS), not signed off
+     - +0.432 (flow, extracted)
+     - 0.000
+     - +0.076 (flow, fast corner)
+     - none
+     - 0 router markers
+     - 626,146 + 1,205,201 SRAM
+     - 35,480 placed
+   * - c2
+     - 51d87be (shared SRAM ties)
+     - sign-off FAIL (drc)
+     - +0.425
+     - 0.000
+     - +0.084
+     - none
+     - 6 (M2.b)
+     - 615,060 + 1,205,201 SRAM
+     - 33,599 placed
+   * - c3
+     - 02a54be (rotating arbiters, tie gap, trunk pins off the grid)
+     - sign-off PASS
+     - +0.447
+     - 0.000
+     - +0.102
+     - none
+     - 0
+     - 612,649 + 1,205,201 SRAM
+     - 33,756 placed
 
 Records
 -------
@@ -80,5 +110,10 @@ Records
   (s1) and the run that passed (s2).
 * ``s3_release_check.rst``: the release check from a clean clone, and what
   changed before it.
-* ``signoff.csv``: the main figures of s2, written by the sign-off
+* ``c1_trunk_rule.rst``: the trunk rule carried through clock gates.
+* ``c2_shared_ties.rst``: shared ties on the tied SRAM pins, and the Metal2
+  notches that sign-off's DRC found.
+* ``c3_arbiter_and_trunk_pins.rst``: the arbiter fix, the tie gap and the
+  trunk pins kept off the supply grid; the path-group figures.
+* ``signoff.csv``: the main figures of c3, written by the sign-off
   command's ``--record``.
