@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it,
 given only the requirements and the plan. Each finding below was fixed in
 the plan or in the specification, and each is covered by a test or a run.
-A second reading of the plan added the findings S1 to S3.
+A second reading of the plan added the findings S1 to S3. Reading the
+signed-off layout of run s3 and its records as chip integration would take
+them added the later findings L1 to L6.
 
 The testbench runs are named by their plusargs (for example ``test=markers``).
 
@@ -131,3 +133,68 @@ The testbench runs are named by their plusargs (for example ``test=markers``).
      - A COMMIT register. A frame start copies all settings together, and
        only after a commit.
      - ``test=config``.
+   * - L1
+     - high
+     - The trunk rule stopped at clock gates. The flow and the trunk report
+       called a net a trunk only when it drove a buffer or an inverter, so
+       a net that fed a clock gate was routed as a leaf net. In run s2 only
+       98 of the 185 clock gates were fed by a listed trunk net, and on the
+       layout of run s3 the corrected report fails 18 trunk nets routed on
+       Metal2 and Metal3 or at single width.
+     - One definition in the flow and the report: every clock net that
+       loads a buffer, an inverter or a clock gate is a trunk net, and a
+       leaf net loads flops and SRAM clock pins alone. The report's header
+       states it.
+     - Trunk report on runs c1, c3 and s4 (all 185 gates fed by trunk
+       nets, none failing); ``check-selftest`` with a gate-fed net on
+       Metal2, which the report fails.
+   * - L2
+     - medium
+     - Layout gave every tied SRAM pin a tie cell of its own: 2,050 cells,
+       5.8% of the 35,476 placed cells of run s3.
+     - Tied SRAM pins are grouped along each pin edge, up to eight pins of
+       one level within 40 um and at least 2 um apart on one tie cell
+       beside them.
+     - Runs c2 and c3 (placed cells, tie wire and channel wire before and
+       after; c2 found the Metal2 notch that the 2 um gap avoids);
+       equivalence, scan flush and sign-off of run s4.
+   * - L3
+     - medium
+     - The README gave "met" for the link clock and "constrained" for the
+       port budgets, with no figure.
+     - Worst setup slack of each path group, shift setup and hold, the
+       five worst hold endpoints at both corners and the worst data and
+       clock slew, read from the sign-off run's netlist and parasitics.
+     - ``make path-groups`` on run s4, which fails when a group matches no
+       path or its worst slack differs from sign-off's; excerpts in the
+       run record.
+   * - L4
+     - medium
+     - The round-robin order of the bank arbiters was not checked, so a
+       mutant with one arbiter's pointer not stepping survived.
+     - The testbench, compiled with ``CROSSBAR_ORDER_CHECK``, compares
+       every bank arbiter's grants with the rotation of the specification's
+       crossbar section each cycle. Sign-off's runs may reach only the
+       ports, so ``make crossbar-order`` runs it on the RTL.
+     - ``make crossbar-order`` in run s4; its self-test plants the
+       pointer mutant in every arbiter, and every run fails.
+   * - L5
+     - low
+     - The specification's limits file gave the size as 64,000, twice the
+       planned 32,000, where the sign-off command reads the planned size.
+     - The limits file gives 32,000 and adds the frozen outline's area as
+       a goal. The project's own pending row for it is removed.
+     - Size and goal checks of sign-off in runs c2, c3 and s4.
+   * - L6
+     - medium
+     - The order check of L4 failed on the frozen RTL: every bank arbiter
+       served its lanes from lane 0 in every cycle, against the
+       round-robin order that the requirements and the crossbar section
+       state. Its pointer update marked the lanes above the last grant as
+       behind, where the lane order expects those below the pointer. No
+       port shows the order.
+     - The pointer update marks the last lane granted and those below it
+       (commit 82c1ff7).
+     - ``make crossbar-order``: eight of eleven runs failed before the
+       fix, none after; the whole sign-off of runs c3 and s4 on the new
+       RTL.

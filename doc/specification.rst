@@ -136,9 +136,10 @@ entry, because a queue dequeues in every cycle in which it holds one. The
 crossbar keeps an exact copy of each queue's occupancy beside the arbiters,
 so nothing returns from the queues. Lanes from the round-robin pointer up
 are served first, then the lanes below it, and the pointer moves past the
-last lane granted. When every stamp of the held beat is granted, the next
-beat moves in at the end of that cycle, so a beat without bank conflicts
-passes in one cycle.
+last lane granted. Each arbiter has a pointer of its own, which is at lane 0
+after a reset and moves only in a cycle with a grant. When every stamp of
+the held beat is granted, the next beat moves in at the end of that cycle,
+so a beat without bank conflicts passes in one cycle.
 
 A conflict queue holds ``QUEUE_DEPTH`` entries of {row[4:0], bin[4:0]}. It
 takes up to four writes and one read a cycle, and writes a cycle's grants in
@@ -496,10 +497,12 @@ TopMetal1. A 20 um halo around it holds no cells and no grid.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 36f46ef. Its synthesized netlist (27,917 cells
+The RTL was frozen at commit 36f46ef. Its synthesized netlist (27,917 cells
 with ties, 482,572 um2 of standard cells before the scan swap, and
 1,205,201 um2 of SRAMs) fills 52.0% of the free core at 351 rows, which
-fixes the outline:
+fixes the outline. The one change since then is the pointer update of the
+crossbar arbiters (commit 82c1ff7), which did not rotate as the crossbar
+section requires. It leaves the outline as it is:
 
 =========================== =====================================
 item                        value
@@ -571,8 +574,10 @@ Clocking
 
 ``core_clk`` enters at its pin on the south edge. Its trunk runs east on
 Metal5 below the macro row and up each channel on Metal4, at double width
-and double spacing from the root to the last buffer level. Leaf nets route
-freely. ``link_clk`` has a short trunk of its own in the southeast. A script
+and double spacing from the root to the last buffer level. Every clock net
+that loads a buffer, an inverter or a clock gate is a trunk net, so the net
+that feeds a clock gate keeps the trunk rule as well. Only a leaf net, whose
+loads are flops and SRAM clock pins alone, routes freely. ``link_clk`` has a short trunk of its own in the southeast. A script
 reports every trunk net's layers and width, and it must be clean. Cell pins
 are on Metal1, so a trunk net's via stack from a pin up to Metal4, with its
 landing shapes, is pin access. Any other wire of a trunk net below Metal4 or
@@ -655,30 +660,52 @@ valid. The pass length counts core cycles from the end beat's transfer to
 
 The depth is set to 7, the smallest depth inside that range. With every
 enabled register group gated, synthesis gives 27,235 cells at depth 7,
-29,833 at depth 10 and 30,712 at depth 12, and layout adds about 7,600
+29,833 at depth 10 and 30,712 at depth 12, and layout adds about 5,700
 (hold and repair buffers, clock trees and ties), so depth 7 already places
-about 35,400 cells, the nearest to the planned 32,000. The design is not
+about 33,600 cells, the nearest to the planned 32,000. The design is not
 padded or cut to reach the size.
 
-At RTL freeze synthesis gives 27,917 cells with its ties (the depth sweep
-above predates the reset fixes of the second review), and the routed
-layout of sign-off run s3 holds 35,476 placed cells, fill, decap and
-taps aside. What layout adds, by cell kind, against the synthesized
-netlist:
+At RTL freeze synthesis gave 27,917 cells with its ties (the depth sweep
+above predates the reset fixes of the second review), and after the
+arbiter fix of the crossbar it gives 27,867. Synthesis shares a tie cell
+among up to eight loads. Layout groups the 2,048 tied SRAM pins (BIST
+inputs, unused enables and masks, delay selects) by position along each
+SRAM's pin edge: up to eight pins of one level within 40 um share one tie
+cell, placed outside the edge at the group's middle pin, and two pins of a
+group lie at least 2 um apart, because the router leaves a Metal2 notch
+where it joins two neighbouring pins of one net. The tie nets are held from
+later repair, which would otherwise give every tied SRAM pin a tie cell of
+its own.
+
+The routed layout of run c3 holds 33,756 placed cells, fill, decap and the
+antenna diode aside, 5.5% above the planned 32,000. What layout adds, by
+cell kind, against the synthesized netlist:
 
 ================================ ========= ================================================
 cell kind                        added     where
 ================================ ========= ================================================
-tie cells                        2,050     every tied SRAM pin (BIST inputs, unused
-                                           enables, delay selects: 2,048 pins) gets a tie
-                                           cell of its own beside it
-buffers                          2,814     clock trees (324), hold (456), port (222),
-                                           fan-out and slew repair (588), SRAM clock delay
-                                           (52), timing repair (the rest)
-inverters                        2,056     clock trees (1,012) and timing repair
-delay cells                      693       hold repair, 591 of them ahead of SRAM inputs
-logic gates                      -55       resizing and logic rebuilt by timing repair
+tie cells                        430       428 shared ties on the 2,048 tied SRAM pins
+                                           take the place of synthesis' ties there
+buffers                          2,659     timing repair (2,236), fan-out and slew repair
+                                           (505), hold (393), clock trees (273), ports
+                                           (211), SRAM clock delay (48), less 1,007
+                                           synthesis buffers removed
+inverters                        2,144     timing repair (1,407), clock trees (1,004),
+                                           remapping (7), less 274 synthesis inverters
+                                           removed
+delay cells                      699       hold repair (657) and port inputs, 305 of them
+                                           driving SRAM inputs
+logic gates                      -44       resizing and logic rebuilt by timing repair
 ================================ ========= ================================================
+
+With one tie cell for each tied SRAM pin, as in run c1, the netlist of that
+time placed 35,480 cells. The run records of c2 and c3 measure the two tie
+schemes (``scripts/tie_wire.py`` on the routed DEF). With shared ties the
+tie nets to SRAM pins hold 20,098 um of wire against 17,807 um for one tie a
+pin, and the wire in a 20 um band beside the eight SRAM pin edges is
+162,720 um against 161,378 um, with no overflow and no router violation in
+either layout. Sharing saves 1,620 tie cells for 0.8% more wire beside the
+pins.
 
 Pass length
 ~~~~~~~~~~~

@@ -73,7 +73,7 @@ below the pointer. The pointer update now marks the last lane granted and
 those below it, and the check passes in all eleven runs. On the RTL before
 the fix it failed in eight of them.
 
-Figures of the workload and conflict-free runs (sign-off run s3): 6.909
+Figures of the workload and conflict-free runs (sign-off run c3): 6.909
 sustained and 8.000 conflict-free updates a cycle, and a pass of 8,257
 cycles.
 
@@ -85,8 +85,9 @@ The one branch not reached is the ``test_mode`` arm of ``reset_sync``, which
 the functional testbench never selects. Scan shift is tested by the scan
 flush instead.
 
-The mutant bars pass, with 28 of 30 mutants caught over all modules and 19 of
-20 in control logic (26 and 14 are needed). ``u_ingress.skid_opens`` stuck at
+The mutant bars pass, with 27 of 30 mutants caught over all modules and 19 of
+20 in control logic (26 and 14 are needed) in run c3, on the RTL with the
+arbiter fix. ``u_ingress.skid_opens`` stuck at
 1 is caught by the markers and config runs, which pass a frame-end beat and a
 pending commit through a full skid register and check STATUS and the frame
 words. ``u_link_reset_sync.meta`` stuck at 1 releases the link side one
@@ -115,14 +116,16 @@ mutant                                           why no port shows it
                                                  five cycles after the last clear write, and
                                                  stamps are held off until the pass ends.
 round-robin pointer of one arbiter not stepping  Each cycle's grant count and the release of
-                                                 the held beat depend only on the number of
-                                                 requests and the free slots, so only the
+(its clock enable stuck at 0, or its update       the held beat depend only on the number of
+stuck at 0)                                      requests and the free slots, so only the
                                                  choice of lanes changes. The same number of
                                                  updates reach the bins in every cycle, and
                                                  the histograms, counters and port timing stay
                                                  the same. ``make crossbar-order`` catches
-                                                 it: its self-test plants this mutant in
-                                                 every arbiter, and all eleven runs fail.
+                                                 both: its self-test plants the first in every
+                                                 arbiter and all eleven runs fail, and a copy
+                                                 with the second in every arbiter failed eight
+                                                 of the eleven runs.
 ================================================ ==========================================
 
 Project checks
@@ -135,7 +138,9 @@ check                     what it holds
                           pin sides, SRAM orientation and pairs, scan chains,
                           routing layers, on the placed DEF
 ``trunk-report``          every trunk net's layers and widths on the routed
-                          DEF; pin stacks up to Metal4 are pin access
+                          DEF, a trunk net being any clock net that loads a
+                          buffer, an inverter or a clock gate; pin stacks up
+                          to Metal4 are pin access
 ``clock-report``          core clock skew and insertion delay over every sink,
                           SRAM clock pins included, and the SRAM lead, at the
                           slow and fast corners
@@ -146,6 +151,8 @@ check                     what it holds
                           the kit's cell models at zero delay
 ``reset-xcheck``          a four-state simulation in which no control output
                           is unknown after both resets
+``crossbar-order``        every bank arbiter's grants and slots against the
+                          rotation, in every testbench run on the RTL
 ``check-selftest``        each of the above fails on its bad input in
                           ``tests/cases``
 ========================= ====================================================
