@@ -73,7 +73,7 @@ below the pointer. The pointer update now marks the last lane granted and
 those below it, and the check passes in all eleven runs. On the RTL before
 the fix it failed in eight of them.
 
-Figures of the workload and conflict-free runs (sign-off run c3): 6.909
+Figures of the workload and conflict-free runs (sign-off run s4): 6.909
 sustained and 8.000 conflict-free updates a cycle, and a pass of 8,257
 cycles.
 
@@ -86,7 +86,7 @@ the functional testbench never selects. Scan shift is tested by the scan
 flush instead.
 
 The mutant bars pass, with 27 of 30 mutants caught over all modules and 19 of
-20 in control logic (26 and 14 are needed) in run c3, on the RTL with the
+20 in control logic (26 and 14 are needed) in run s4, on the RTL with the
 arbiter fix. ``u_ingress.skid_opens`` stuck at
 1 is caught by the markers and config runs, which pass a frame-end beat and a
 pending commit through a full skid register and check STATUS and the frame

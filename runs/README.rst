@@ -99,6 +99,16 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - 612,649 + 1,205,201 SRAM
      - 33,756 placed
+   * - s4
+     - 70c13d4 (clean clone, release 1.0)
+     - sign-off PASS, release bars PASS, hand-off PASS
+     - +0.447
+     - 0.000
+     - +0.102
+     - none
+     - 0
+     - 612,649 + 1,205,201 SRAM
+     - 33,756 placed
 
 Records
 -------
@@ -115,5 +125,7 @@ Records
   notches that sign-off's DRC found.
 * ``c3_arbiter_and_trunk_pins.rst``: the arbiter fix, the tie gap and the
   trunk pins kept off the supply grid; the path-group figures.
+* ``s4_release_1_0.rst``: release 1.0 from a clean clone, with the
+  hand-off package and the release bars.
 * ``signoff.csv``: the main figures of c3, written by the sign-off
   command's ``--record``.
