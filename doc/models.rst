@@ -7,7 +7,8 @@ gives the sustained update rate of the crossbar and conflict queues. Two
 Murphi models check the stamp flow and the bank pipeline. ``make model`` runs
 all of them outside CI and fails when any check fails. It needs Python 3 and
 the Debian package ``rumur``, whose generated checkers are compiled with
-``-O2 -mcx16`` and run on two threads.
+``-O2 -mcx16`` and run on two threads. From release 1.1 the reference
+model and the bank pipeline model also cover the memory test.
 
 Reference model
 ---------------
@@ -110,6 +111,102 @@ that heavy pile-up (p above 1/4, N under about four times a bin's remaining
 count) costs up to 2.5% of lambda per bin at p = 3/4, which the table does
 not correct.
 
+Memory test
+~~~~~~~~~~~
+
+Release 1.1 and later.
+
+The memory test part of the reference model runs March C- over eight banks
+of 512 words of 32 bits, in the order that the interface description gives
+in its section Memory test: both backgrounds, every element, direction and
+idle cycle, one word a cycle and the same address in all banks. It works
+cycle by cycle. A read issued in cycle t samples its word at the edge that
+ends cycle t, and the write issued with it lands one edge later, together
+with the read of the next word. The idle cycles are not listed in the
+model. They follow from the rule that an element that reads and starts on
+the word written last waits one cycle, which holds for elements 3 and 5 in
+both backgrounds. That gives 2 x (6 x 512 + 2) = 6,148 issue cycles. Each
+read is compared two cycles after its issue and recorded one cycle later,
+so the test runs for 6,151 cycles. A fault does not change the length,
+because the test never stops early.
+
+Every word is zero after the reset clear. A bank can hold one planted
+fault:
+
+============== ===================================================================
+fault          behaviour
+============== ===================================================================
+``sa0``        one bit of one word always reads 0
+``sa1``        one bit of one word always reads 1
+``transition`` one bit of one word cannot rise from 0 to 1, but can fall
+``alias``      a decoder fault: every access to word A reaches word B's cells
+               instead, so A's own cells are never reached and B's cells take the
+               accesses to both words
+============== ===================================================================
+
+You give the fault on the command line, and the model prints the length,
+MEM_TEST_STATUS and MEM_TEST_FAIL in hexadecimal, with the step, bank and
+word that the fail word names::
+
+   python3 model/flim_model.py --mem-test clean
+   python3 model/flim_model.py --mem-test sa0 --bank 3 --word 17 --bit 5
+   python3 model/flim_model.py --mem-test alias --bank 3 --word 17 --alias 200
+
+A read of cells that are written at the same edge returns an unknown word.
+Only an alias fault causes such a read, between two neighbouring words or
+between words 0 and 511, whose reads and writes share an edge where one
+element hands over to the next without an idle cycle. The model then lists
+every fail word that the unknown reads allow, in test order, and prints
+the status only where no unknown read decides a fail bit. For neighbouring
+words the alternating background fixes the result before the first such
+read (an alias of word 0 to word 1 in bank 6 gives 0x4006 and 0x1C00). An
+alias between words 0 and 511 in bank 2 always fails bank 2 (0x0406), but
+its fail word is 0x1400, 0x2400, 0x45FF or 0x55FF by what the six collided
+reads return, and 0x55FF where each returns the word held before its edge.
+A transition fault starts from a cleared cell, so it reads exactly like a
+stuck-at-0 fault of the same bit, and the test cannot tell the two apart.
+
+``--self-test`` checks a clean run (6,148 issue cycles, 6,151 cycles,
+0x0002, fail word 0x0000, no read meeting a write of its cells, every word
+zero at the end) and 16 planted faults against results worked out by
+hand: each kind at words 0, 17 and 511, aliases between neighbouring words
+and the alias between words 0 and 511. ``--mem-table`` prints the expected results below, and
+``make model-reference`` writes them to ``build/model/mem_test_faults.txt``.
+
+========== ==== ======== ==== ======= ======= ========================================
+fault      bank word     bit  STATUS  FAIL    first failing read
+========== ==== ======== ==== ======= ======= ========================================
+sa0        3    0        0    0x0806  0x1600  alternating, up r0,w1, word 0
+sa0        3    0        1    0x0806  0x2600  alternating, up r1,w0, word 0
+sa0        3    17       0    0x0806  0x2611  alternating, up r1,w0, word 17
+sa0        3    17       1    0x0806  0x1611  alternating, up r0,w1, word 17
+sa0        3    511      0    0x0806  0x27FF  alternating, up r1,w0, word 511
+sa0        3    511      1    0x0806  0x17FF  alternating, up r0,w1, word 511
+sa1        3    0        0    0x0806  0x2600  alternating, up r1,w0, word 0
+sa1        3    0        1    0x0806  0x1600  alternating, up r0,w1, word 0
+sa1        3    17       0    0x0806  0x1611  alternating, up r0,w1, word 17
+sa1        3    17       1    0x0806  0x2611  alternating, up r1,w0, word 17
+sa1        3    511      0    0x0806  0x17FF  alternating, up r0,w1, word 511
+sa1        3    511      1    0x0806  0x27FF  alternating, up r1,w0, word 511
+alias      3    17 > 200      0x0806  0x1611  alternating, up r0,w1, word 17
+alias      3    200 > 17      0x0806  0x1611  alternating, up r0,w1, word 17
+transition 5    511      0    0x2006  0x2BFF  alternating, up r1,w0, word 511
+transition 5    511      1    0x2006  0x1BFF  alternating, up r0,w1, word 511
+========== ==== ======== ==== ======= ======= ========================================
+
+Every case runs for 6,151 cycles. The alternating "0" sets bit b of word w
+where b + w is even. A stuck-at-0 fault of such a bit is found at the first
+read of element 1, and of any other bit at element 2. A stuck-at-1 fault is
+the other way round. Both aliases fail at word 17 in element 1, because
+after element 0 a read of word 17 returns word 200's pattern.
+
+The memory test part leaves out the request and its refusal, the drain
+before the start, a core reset during the test, ``test_mode``, faults in
+more than one bank and coupling faults between cells. The stimulus model
+above is still release 1.0's: in it VERSION reads 0x0100 and 0x09 to 0x0B
+are unmapped, so you take the memory test's expected words from
+``--mem-test``.
+
 Allocation model
 ----------------
 
@@ -160,9 +257,14 @@ are undefined, so states that differ only in dead data are one state.
 ================== =========== ============ =========
 model              states      rules fired  time
 ================== =========== ============ =========
-``stamp_flow``     4,417,712   18,507,934   73 s
-``bank_pipeline``  6,005,168   35,535,696   78 s
+``stamp_flow``     4,417,712   18,507,934   89 s
+``bank_pipeline``  6,005,302   35,536,008   124 s
 ================== =========== ============ =========
+
+The times are from one run of ``make model`` on two threads, and vary with
+the machine's load by about a third. With ``MEM_TEST`` set to 0,
+``bank_pipeline`` leaves out the memory test and explores exactly the
+6,005,168 states and 35,535,696 rules of release 1.0.
 
 Stamp flow
 ~~~~~~~~~~
@@ -212,6 +314,45 @@ It leaves out the crossbar, the other banks, more than two words, counts
 above 3, the histogram clear after reset and ``test_mode``. Forwarding
 entries that no later modify stage can select are dropped.
 
+Memory test pattern
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+With ``MEM_TEST`` = 1 the bank pipeline model also runs the memory test's
+reads and writes, as a sequencer that drives the engine ports in the place
+of the lifetime engine. The test starts only when the queue, the read and
+modify stages and ``wr_q`` are empty and no stamp has been granted since
+the last pass, which stands for no open frame. While it runs no stamp is
+granted and no pass starts. In each cycle the sequencer issues a read of
+word k on the engine read port and a clear of word k on the engine clear
+port. The read samples at the edge that ends the cycle, and the clear loads
+the write stage, which writes word k at the next edge, where the read of the
+next word samples. Element 0 only writes and element 5 only reads. The
+written words are distinct for both values in both backgrounds, and the
+alternating background depends on the word's parity.
+
+Each element walks the two words in either order, which includes the
+RTL's ascending and descending walks. An element that reads and starts on
+the word written last waits one cycle, the rule that gives the RTL's idle
+cycles at elements 3 and 5. The model checks:
+
+* no test read samples a word at the edge where the write stage writes it;
+* the word compared two cycles after a read is ``rd_q``, the SRAM's own
+  word, never one forwarded from the write stage or the history;
+* that word is the one the element expects, so every read sees the write
+  of the element before and never its own;
+* no stamp is in the pipeline while the test runs;
+* a test leaves both words zero, after which the stamp checks above hold
+  again.
+
+The test itself is deterministic, so it adds only 134 states to release
+1.0's. It leaves out the 510 other words, the eight banks (they run the
+same addresses in lockstep), the request's two steps with the beat that
+can transfer at the request's edge, a core reset during the test, the
+compare and status registers, and faults. The faults and the test's
+length are in the reference model.
+
 Broken variants
 ~~~~~~~~~~~~~~~
 
@@ -240,6 +381,20 @@ bank pipeline,        modify used a read that collided  Bin 3, bin 0, an idle cy
 no ``hist2``          with a write of its word          Bin 2 reads word 1 at the edge of bin 3's
                                                         write, and without ``hist2`` nothing
                                                         forwards bin 3's word to it.
+bank pipeline, no     first read of an element met the  Element 0 writes word 1 then word 0, and
+gap at an element     last write of the element before  element 1 starts on word 0 at once. Its
+start (1.1)                                             read samples word 0 at the edge where the
+                                                        write of word 0 lands.
+bank pipeline, test   test read met the write of its    Element 1 clears word 1 in one cycle and
+read one cycle after  own word on one edge              reads it in the next, at the edge where
+its clear (1.1)                                         that clear is written.
+bank pipeline, test   test read returned a forwarded    Element 1 reads word 1, whose write lands
+clears forwarded to   word                              one edge later. Two cycles after the read
+test reads (1.1)                                        the history holds that write, and the
+                                                        compare takes it in the place of ``rd_q``.
+bank pipeline, test   memory test ran with a stamp in   One stamp is granted and dequeued, and the
+starts on an empty    the pipeline                      test starts while it is in the read stage.
+queue (1.1)
 ===================== ================================= ==========================================
 
 With two threads the checker can report the other error of a variant
@@ -282,3 +437,9 @@ These rules are taken in the models and are not yet in the specification:
   when their write follows the frame-end beat.
 * A read returns the written settings and the state after every earlier
   stimulus line, including a whole pass.
+* From release 1.1, a memory test read of cells that are written at the
+  same edge returns an unknown word, and the result stands only where an
+  earlier compare has fixed it.
+* From release 1.1, an alias fault of word A to word B redirects every read
+  and write of A to B's cells, and a transition fault is tested from the
+  cleared state.

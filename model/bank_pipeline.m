@@ -5,8 +5,14 @@ const
   LANES: 2;
   COUNT_MAX: 3;
 
+  -- 1 adds the memory test of release 1.1, 0 leaves it out
+  MEM_TEST: 1;
+
   -- 0 as designed, 1 compares bin addresses, 2 starts the pass before the
-  -- last wr_q write, 3 has no hist2
+  -- last wr_q write, 3 has no hist2, 4 has no gap at an element start,
+  -- 5 issues each test read one cycle after the clear of its word,
+  -- 6 forwards test clears to test reads, 7 starts the test on an empty
+  -- queue without the second check
   VARIANT: 0;
 
 type
@@ -43,7 +49,24 @@ type
     data: word_t;
   end;
 
-  phase_t: enum { COUNTING, DRAINING, PASS_READ, PASS_CLEAR };
+  phase_t: enum { COUNTING, DRAINING, PASS_READ, PASS_CLEAR, TESTING };
+
+  element_t: 0..5;
+
+  test_read_t: record
+    valid: boolean;
+    word: word_addr_t;
+    value: 0..1;
+    solid: boolean;
+    element: element_t;
+  end;
+
+  test_write_t: record
+    valid: boolean;
+    word: word_addr_t;
+    data: word_t;
+    element: element_t;
+  end;
 
 var
   mem: array [word_addr_t] of word_t;
@@ -65,6 +88,24 @@ var
   phase: phase_t;
   pass_word: word_addr_t;
   pass_done: array [word_addr_t] of boolean;
+
+  -- Memory test sequencer. test_first is the even word of the alternating
+  -- background, test_start the word on which the element started.
+  test_first: word_addr_t;
+  test_start: word_addr_t;
+  test_address: word_addr_t;
+  test_element: element_t;
+  test_solid: boolean;
+  test_gap: boolean;
+  test_issue_done: boolean;
+  test_late: test_read_t;
+  test_read1: test_read_t;
+  test_read2: test_read_t;
+
+  -- Write stage loaded by a test clear, and its history for variant 6
+  test_write: test_write_t;
+  test_hist1: test_write_t;
+  test_hist2: test_write_t;
 
 function saturate(count: 0..COUNT_MAX + 1): count_t;
 begin
@@ -330,6 +371,238 @@ begin
   endswitch;
 end;
 
+-- Memory test
+
+procedure clear_test_read(var entry: test_read_t);
+begin
+  entry.valid := false;
+  undefine entry.word;
+  undefine entry.value;
+  undefine entry.solid;
+  undefine entry.element;
+end;
+
+procedure clear_test_write(var entry: test_write_t);
+begin
+  entry.valid := false;
+  undefine entry.word;
+  undefine entry.data;
+  undefine entry.element;
+end;
+
+function other_word(word: word_addr_t): word_addr_t;
+var
+  other: word_addr_t;
+begin
+  undefine other;
+  for candidate: word_addr_t do
+    if candidate != word then
+      other := candidate;
+    end;
+  end;
+  return other;
+end;
+
+-- Solid background 0 and COUNT_MAX, alternating 1 and 2 flipped on odd words
+function pattern(solid: boolean; value: 0..1; word: word_addr_t): word_t;
+var
+  result: word_t;
+  high: boolean;
+begin
+  high := value = 1;
+  if !solid & word != test_first then
+    high := !high;
+  end;
+  for half: half_t do
+    if solid then
+      result[half] := (high ? COUNT_MAX : 0);
+    else
+      result[half] := (high ? 2 : 1);
+    end;
+  end;
+  return result;
+end;
+
+-- No stamp granted stands for no frame open
+function test_may_start(): boolean;
+begin
+  if MEM_TEST = 0 | phase != COUNTING | fill != 0 then
+    return false;
+  end;
+  if VARIANT = 7 then
+    return true;
+  end;
+  if read_stage.valid | modify_stage.valid | wr_q.valid then
+    return false;
+  end;
+  for word: word_addr_t do
+    for half: half_t do
+      if granted[word][half] != 0 then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- One core_clk cycle of the test. A read issued in this cycle samples its
+-- word at the edge that ends it, and the clear issued with it loads the
+-- write stage, which writes at the next edge. An element that ends in this
+-- cycle hands its successor start_word as the first word.
+procedure test_cycle(start_word: word_addr_t);
+var
+  ending: boolean;
+  issuing: boolean;
+  reading: boolean;
+  writing: boolean;
+  element_end: boolean;
+  next_element: element_t;
+  issued: test_read_t;
+  sampled: test_read_t;
+  next_read: read_t;
+  next_write: test_write_t;
+  expected: word_t;
+  forwarded: boolean;
+begin
+  if fill != 0 | read_stage.valid | modify_stage.valid | wr_q.valid then
+    error "memory test ran with a stamp in the pipeline";
+  end;
+  ending := test_issue_done & !test_read1.valid & !test_read2.valid & !test_late.valid;
+  element_end := test_address != test_start;
+  issuing := !test_gap & !test_issue_done;
+  reading := issuing & test_element != 0;
+  writing := issuing & test_element != 5;
+
+  -- Read issued in this cycle
+  if reading then
+    issued.valid := true;
+    issued.word := test_address;
+    issued.value := (test_element = 2 | test_element = 4 ? 1 : 0);
+    issued.solid := test_solid;
+    issued.element := test_element;
+  else
+    clear_test_read(issued);
+  end;
+
+  -- Variant 5 reads each word one cycle after its clear
+  if VARIANT = 5 then
+    sampled := test_late;
+    test_late := issued;
+  else
+    sampled := issued;
+  end;
+
+  -- SRAM read at this edge, against the write of the clear loaded last cycle
+  if sampled.valid then
+    if test_write.valid & test_write.word = sampled.word then
+      if test_write.element != sampled.element then
+        error "first read of an element met the last write of the element before";
+      end;
+      error "test read met the write of its own word on one edge";
+    end;
+    next_read.valid := true;
+    next_read.garbage := false;
+    next_read.data := mem[sampled.word];
+  else
+    clear_read(next_read);
+  end;
+
+  -- Compare on the engine read port, two cycles after the read
+  if test_read2.valid then
+    forwarded := false;
+    if VARIANT = 6 then
+      if test_write.valid & test_write.word = test_read2.word then
+        forwarded := true;
+      elsif test_hist1.valid & test_hist1.word = test_read2.word then
+        forwarded := true;
+      elsif test_hist2.valid & test_hist2.word = test_read2.word then
+        forwarded := true;
+      end;
+    end;
+    if forwarded then
+      error "test read returned a forwarded word";
+    end;
+    assert rd_q.valid & !rd_q.garbage "test compare without read data";
+    expected := pattern(test_read2.solid, test_read2.value, test_read2.word);
+    for half: half_t do
+      if rd_q.data[half] != expected[half] then
+        error "test read a word that its march element did not expect";
+      end;
+    end;
+  end;
+
+  -- Port B write at this edge
+  if test_write.valid then
+    mem[test_write.word] := test_write.data;
+  end;
+
+  -- Load the write stage from this cycle's clear
+  if writing then
+    next_write.valid := true;
+    next_write.word := test_address;
+    next_write.data := pattern(test_solid, (test_element = 1 | test_element = 3 ? 1 : 0),
+                               test_address);
+    next_write.element := test_element;
+  else
+    clear_test_write(next_write);
+  end;
+
+  -- Advance the registers
+  if VARIANT = 6 & test_write.valid then
+    test_hist2 := test_hist1;
+    test_hist1 := test_write;
+  end;
+  test_write := next_write;
+  rd_q := sram_out;
+  sram_out := next_read;
+  test_read2 := test_read1;
+  test_read1 := sampled;
+
+  -- Step the sequencer
+  if test_gap then
+    test_gap := false;
+  elsif issuing & !element_end then
+    test_address := other_word(test_address);
+  elsif issuing & test_element = 5 & test_solid then
+    test_issue_done := true;
+  elsif issuing then
+    next_element := (test_element = 5 ? 0 : test_element + 1);
+
+    -- Wait one cycle before reading the word written last
+    test_gap := VARIANT != 4 & writing & next_element != 0 & start_word = test_address;
+
+    test_solid := test_solid | test_element = 5;
+    test_element := next_element;
+    test_start := start_word;
+    test_address := start_word;
+  end;
+
+  -- End in the cycle after the last compare
+  if ending then
+    assert !test_write.valid "memory test ended with a write pending";
+    for word_index: word_addr_t do
+      for half: half_t do
+        if mem[word_index][half] != 0 then
+          error "memory test left a word that is not zero";
+        end;
+      end;
+    end;
+    phase := COUNTING;
+    undefine test_first;
+    undefine test_start;
+    undefine test_address;
+    undefine test_element;
+    undefine test_solid;
+    undefine test_gap;
+    undefine test_issue_done;
+    clear_test_read(test_late);
+    clear_test_read(test_read1);
+    clear_test_read(test_read2);
+    clear_test_write(test_hist1);
+    clear_test_write(test_hist2);
+  end;
+end;
+
 startstate "histograms cleared"
 begin
   for word: word_addr_t do
@@ -352,6 +625,19 @@ begin
   lost_pending := 0;
   phase := COUNTING;
   undefine pass_word;
+  undefine test_first;
+  undefine test_start;
+  undefine test_address;
+  undefine test_element;
+  undefine test_solid;
+  undefine test_gap;
+  undefine test_issue_done;
+  clear_test_read(test_late);
+  clear_test_read(test_read1);
+  clear_test_read(test_read2);
+  clear_test_write(test_write);
+  clear_test_write(test_hist1);
+  clear_test_write(test_hist2);
 end;
 
 -- Free slots include this cycle's dequeue
@@ -410,13 +696,41 @@ end;
 
 ruleset first_word: word_addr_t do
   rule "cycle during the pass"
-    phase != COUNTING
+    phase != COUNTING & phase != TESTING
   ==>
   var
     none: bin_t;
   begin
     undefine none;
     clock(0, none, none, first_word);
+  end;
+end;
+
+-- Memory test rules
+
+-- Each element walks the two words in either order
+ruleset even_word: word_addr_t; start_word: word_addr_t do
+  rule "memory test starts"
+    test_may_start()
+  ==>
+  begin
+    phase := TESTING;
+    test_first := even_word;
+    test_start := start_word;
+    test_address := start_word;
+    test_element := 0;
+    test_solid := false;
+    test_gap := false;
+    test_issue_done := false;
+  end;
+end;
+
+ruleset start_word: word_addr_t do
+  rule "cycle during the memory test"
+    phase = TESTING
+  ==>
+  begin
+    test_cycle(start_word);
   end;
 end;
 

@@ -614,11 +614,57 @@ class SelfTest:
                                                (TYPE_RESPONSE, 0x20020000)],
                    " ".join(f"{w[1]:#010x}" for w in engine.words))
 
+    def memory_test(self):
+        print("memory test")
+        result = run_mem_test()
+        self.check("clean memory", result["length"] == 6151 and result["status"] == 0x0002
+                   and result["fail"] == 0 and result["issue_cycles"] == 6148,
+                   f"{result['length']} cycles, {result['issue_cycles']} issued, "
+                   f"status {hex_word(result['status'])}, fail {hex_word(result['fail'])}")
+        self.check("no read meets a write of its word", not result["collisions"],
+                   f"{len(result['collisions'])} collided reads")
+        self.check("clean memory ends cleared", result["cleared"], "every word zero")
+
+        cases = [
+            ("sa0", 3, 0, 0, None, 0x0806, 0x1600),
+            ("sa0", 3, 17, 5, None, 0x0806, 0x1611),
+            ("sa0", 3, 511, 0, None, 0x0806, 0x27FF),
+            ("sa1", 0, 0, 0, None, 0x0106, 0x2000),
+            ("sa1", 7, 17, 31, None, 0x8006, 0x2E11),
+            ("sa1", 3, 511, 0, None, 0x0806, 0x17FF),
+            ("transition", 5, 0, 0, None, 0x2006, 0x1A00),
+            ("transition", 5, 17, 0, None, 0x2006, 0x2A11),
+            ("transition", 5, 511, 1, None, 0x2006, 0x1BFF),
+            ("alias", 3, 17, 0, 200, 0x0806, 0x1611),
+            ("alias", 3, 200, 0, 17, 0x0806, 0x1611),
+            ("alias", 3, 0, 0, 200, 0x0806, 0x16C8),
+            ("alias", 3, 511, 0, 200, 0x0806, 0x16C8),
+            ("alias", 6, 0, 0, 1, 0x4006, 0x1C00),
+            ("alias", 6, 511, 0, 510, 0x4006, 0x1DFE),
+        ]
+        for kind, bank, word, bit, target, status, fail in cases:
+            result = run_mem_test(bank, kind=kind, word=word, bit=bit, target=target)
+            self.check(describe_fault(kind, bank, word, bit, target),
+                       result["length"] == 6151 and result["status"] == status
+                       and result["fail"] == fail,
+                       f"status {hex_word(result['status'])}, fail {hex_word(result['fail'])}, "
+                       f"{result['length']} cycles")
+
+        result = run_mem_test(2, kind="alias", word=0, target=511)
+        options = [0x1400, 0x2400, 0x45FF, 0x55FF]
+        self.check("alias, bank 2, word 0 reaches word 511",
+                   result["status"] == 0x0406 and result["fail_options"] == options
+                   and len(result["collisions"]) == 6,
+                   f"status {hex_word(result['status'])}, fail one of "
+                   f"{' '.join(hex_word(fail) for fail in result['fail_options'])}, "
+                   f"{len(result['collisions'])} collided reads")
+
     def run(self):
         self.arithmetic()
         self.weights()
         self.table()
         self.frame_flow()
+        self.memory_test()
         print(f"{self.checks - self.failures} passed, {self.failures} failed")
         return self.failures == 0
 
@@ -736,6 +782,243 @@ def error_sweep(seed=1):
           f"mean {totals['raw sum'] / pixels:.4f}")
 
 
+# Memory test (release 1.1)
+
+MEM_BANKS = 8
+MEM_WORDS = 512
+MEM_ONES = 0xFFFFFFFF
+MEM_READ_LATENCY = 2
+MEM_FAULT_KINDS = ("sa0", "sa1", "transition", "alias")
+
+# March C- elements as (descending, value read, value written)
+MARCH_ELEMENTS = (
+    (False, None, 0),
+    (False, 0, 1),
+    (False, 1, 0),
+    (True, 0, 1),
+    (True, 1, 0),
+    (False, 0, None),
+)
+MARCH_NAMES = ("w0", "up r0,w1", "up r1,w0", "down r0,w1", "down r1,w0", "r0")
+
+
+def march_word(solid, value, address):
+    if solid:
+        return MEM_ONES if value else 0
+    word = 0x55555555 if address % 2 == 0 else 0xAAAAAAAA
+    return word ^ MEM_ONES if value else word
+
+
+def march_schedule():
+    """Yield (step, address, value read, value written) for each issue cycle, None for a gap."""
+    last_written = None
+    for solid in (0, 1):
+        for element, (descending, read_value, write_value) in enumerate(MARCH_ELEMENTS):
+            addresses = range(MEM_WORDS - 1, -1, -1) if descending else range(MEM_WORDS)
+
+            # Wait one cycle where the first read would share an edge with the last write
+            if read_value is not None and addresses[0] == last_written:
+                yield None
+
+            for address in addresses:
+                yield (solid << 3) | element, address, read_value, write_value
+            last_written = addresses[-1] if write_value is not None else None
+
+
+def step_name(step):
+    background = "solid" if step >> 3 else "alternating"
+    return f"{background} {MARCH_NAMES[step & 7]}"
+
+
+class BankMemory:
+    """One 512 x 32 bank, all zero after the reset clear, with at most one fault.
+
+    sa0 and sa1 hold one bit of a word at 0 or 1. transition keeps one bit
+    from rising from 0 to 1. alias is a decoder fault: every access to word A
+    (word) reaches word B's (target) cells instead, so A's own cells are never
+    reached and B's cells take the accesses to both words."""
+
+    def __init__(self, kind=None, word=0, bit=0, target=None):
+        self.kind = kind
+        self.word = word
+        self.mask = 1 << bit
+        self.target = target
+        self.cells = [0] * MEM_WORDS
+
+    def cell(self, address):
+        if self.kind == "alias" and address == self.word:
+            return self.target
+        return address
+
+    def read(self, address):
+        cell = self.cell(address)
+        value = self.cells[cell]
+        if cell == self.word and self.kind == "sa0":
+            value &= ~self.mask
+        if cell == self.word and self.kind == "sa1":
+            value |= self.mask
+        return value
+
+    def write(self, address, value):
+        cell = self.cell(address)
+        if cell == self.word and self.kind == "transition":
+            value &= ~self.mask | self.cells[cell]
+        self.cells[cell] = value
+
+
+def run_mem_test(fault_bank=None, **fault):
+    """Run the test cycle by cycle; return its length, status, fail word and collisions.
+
+    Cycle 1 is the first cycle after the edge that starts the test. A read
+    issued in cycle t samples its word at the edge that ends cycle t, and the
+    write issued with it lands one edge later, on the edge of the next read.
+    A read whose cells are written at its own edge returns an unknown word."""
+    banks = [BankMemory(**fault) if bank == fault_bank else BankMemory()
+             for bank in range(MEM_BANKS)]
+    compares = []
+    collisions = []
+    write_pending = None
+    cycle = 0
+    last_issue = 0
+    last_read = 0
+
+    for slot in march_schedule():
+        cycle += 1
+        if slot is None:
+            issued_write = None
+        else:
+            step, address, read_value, write_value = slot
+            last_issue = cycle
+            solid = step >> 3
+
+            # Sample the read at this cycle's edge
+            if read_value is not None:
+                last_read = cycle
+                words = []
+                for bank, memory in enumerate(banks):
+                    if write_pending and memory.cell(write_pending[0]) == memory.cell(address):
+                        collisions.append((cycle, bank, address))
+                        words.append(None)
+                    else:
+                        words.append(memory.read(address))
+                expected = march_word(solid, read_value, address)
+                compares.append((cycle + MEM_READ_LATENCY, step, address, expected, words))
+
+            issued_write = None
+            if write_value is not None:
+                issued_write = (address, march_word(solid, write_value, address))
+
+        # Write the word issued one cycle earlier
+        if write_pending:
+            for memory in banks:
+                memory.write(*write_pending)
+        write_pending = issued_write
+
+    if write_pending:
+        for memory in banks:
+            memory.write(*write_pending)
+
+    # Running ends at the edge after the last compare is registered
+    length = max(last_issue + 1, last_read + MEM_READ_LATENCY + 1)
+
+    # Collect every fail word that the unknown reads allow, until a compare decides it
+    fail_banks = 0
+    unknown_banks = 0
+    fail_options = []
+    decided = False
+    for _, step, address, expected, words in compares:
+        mismatch = 0
+        unknown = 0
+        for bank, word in enumerate(words):
+            if word is None:
+                unknown |= 1 << bank
+            elif word != expected:
+                mismatch |= 1 << bank
+        fail_banks |= mismatch
+        unknown_banks |= unknown
+        if decided or not mismatch | unknown:
+            continue
+        for failing in {mismatch | unknown, mismatch} - {0}:
+            lowest = (failing & -failing).bit_length() - 1
+            fail_options.append((step << 12) | (lowest << 9) | address)
+        decided = bool(mismatch)
+    if not decided:
+        fail_options.append(0)
+    fail_options = sorted(set(fail_options), key=fail_options.index)
+
+    # A bank that only an unknown read could fail leaves the status open
+    status = None
+    if not unknown_banks & ~fail_banks:
+        status = (fail_banks << 8) | (int(bool(fail_banks)) << 2) | (1 << 1)
+    return {
+        "length": length,
+        "issue_cycles": last_issue,
+        "status": status,
+        "fail": fail_options[0] if len(fail_options) == 1 else None,
+        "fail_options": fail_options,
+        "collisions": collisions,
+        "cleared": all(not any(memory.cells) for memory in banks),
+    }
+
+
+def describe_fault(kind, bank, word, bit, target):
+    if kind == "alias":
+        return f"alias, bank {bank}, word {word} reaches word {target}"
+    return f"{kind}, bank {bank}, word {word}, bit {bit}"
+
+
+def mem_fault_table():
+    cases = []
+    for kind in ("sa0", "sa1"):
+        for word in (0, 17, 511):
+            for bit in (0, 1):
+                cases.append((kind, 3, word, bit, None))
+    cases += [("alias", 3, 17, 0, 200), ("alias", 3, 200, 0, 17)]
+    cases += [("transition", 5, 511, 0, None), ("transition", 5, 511, 1, None)]
+
+    print("memory test, expected result of one planted fault")
+    print(f"  {'fault':<10} {'bank':>4} {'word':>7} {'bit':>3} {'cycles':>6} "
+          f"{'STATUS':>6} {'FAIL':>6}  first failing step")
+    for kind, bank, word, bit, target in cases:
+        result = run_mem_test(bank, kind=kind, word=word, bit=bit, target=target)
+        where = f"{word}>{target}" if kind == "alias" else str(word)
+        bit_text = "-" if kind == "alias" else str(bit)
+        print(f"  {kind:<10} {bank:>4} {where:>7} {bit_text:>3} {result['length']:>6} "
+              f"{hex_word(result['status']):>6} {hex_word(result['fail']):>6}  "
+              f"{fail_step_text(result['fail'])}")
+
+
+def hex_word(value):
+    return "undef" if value is None else f"0x{value:04X}"
+
+
+def fail_step_text(fail):
+    if not fail:
+        return "-"
+    return f"{fail >> 12} ({step_name(fail >> 12)}), bank {(fail >> 9) & 7}, word {fail & 0x1FF}"
+
+
+def print_mem_test(kind, bank, word, bit, target):
+    if kind == "clean":
+        print("memory test, no fault")
+        result = run_mem_test()
+    else:
+        print(f"memory test, {describe_fault(kind, bank, word, bit, target)}")
+        result = run_mem_test(bank, kind=kind, word=word, bit=bit, target=target)
+    print(f"  length           {result['length']} cycles")
+    print(f"  MEM_TEST_STATUS  {hex_word(result['status'])}")
+    if result["fail"] is not None:
+        print(f"  MEM_TEST_FAIL    {hex_word(result['fail'])}  {fail_step_text(result['fail'])}")
+    else:
+        print("  MEM_TEST_FAIL    one of these, by what the collided reads return:")
+        for fail in result["fail_options"]:
+            print(f"                   {hex_word(fail)}  {fail_step_text(fail)}")
+    if result["collisions"]:
+        cycle, bank, address = result["collisions"][0]
+        print(f"  a read of word {address} in bank {bank} shares the edge of cycle {cycle} with "
+              f"a write of its cells ({len(result['collisions'])} such reads)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="flim_engine reference model")
     parser.add_argument("stimulus", nargs="?", help="stimulus file from tests/cases")
@@ -744,6 +1027,15 @@ def main():
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--sweep", action="store_true", help="print the error table")
     parser.add_argument("--table", action="store_true", help="print the log table")
+    parser.add_argument("--mem-test", choices=("clean",) + MEM_FAULT_KINDS,
+                        help="run the memory test, clean or with one planted fault")
+    parser.add_argument("--bank", type=parse_int, default=0, help="bank of the fault")
+    parser.add_argument("--word", type=parse_int, default=0, help="word of the fault")
+    parser.add_argument("--bit", type=parse_int, default=0, help="bit of the fault")
+    parser.add_argument("--alias", type=parse_int, metavar="B",
+                        help="alias fault: every access to --word reaches word B's cells")
+    parser.add_argument("--mem-table", action="store_true",
+                        help="print the expected results of the planted faults")
     args = parser.parse_args()
 
     if args.self_test:
@@ -751,12 +1043,25 @@ def main():
     if args.sweep:
         error_sweep()
         return 0
+    if args.mem_test:
+        if not 0 <= args.bank < MEM_BANKS or not 0 <= args.word < MEM_WORDS \
+                or not 0 <= args.bit < 32:
+            parser.error("bank 0 to 7, word 0 to 511, bit 0 to 31")
+        if args.mem_test == "alias" and (args.alias is None or not 0 <= args.alias < MEM_WORDS
+                                         or args.alias == args.word):
+            parser.error("an alias fault needs --alias, another word from 0 to 511")
+        print_mem_test(args.mem_test, args.bank, args.word, args.bit, args.alias)
+        return 0
+    if args.mem_table:
+        mem_fault_table()
+        return 0
     if args.table:
         for j in range(12):
             print(" ".join(f"{value:5d}" for value in LOG_TABLE[16 * j:16 * j + 16]))
         return 0
     if not args.stimulus:
-        parser.error("give a stimulus file, --self-test, --sweep or --table")
+        parser.error("give a stimulus file, --self-test, --sweep, --table, "
+                     "--mem-test or --mem-table")
 
     words = run_stimulus(args.stimulus, args.vectors)
     lines = [f"{word_type} {data:08x}" for word_type, data in words]
