@@ -6,7 +6,8 @@ given only the requirements and the plan. Each finding below was fixed in
 the plan or in the specification, and each is covered by a test or a run.
 A second reading of the plan added the findings S1 to S3. Reading the
 signed-off layout of run s3 and its records as chip integration would take
-them added the later findings L1 to L6.
+them added the later findings L1 to L6. The memory test of release 1.1 had
+a review of its own, in the last section.
 
 The testbench runs are named by their plusargs (for example ``test=markers``).
 
@@ -198,3 +199,102 @@ The testbench runs are named by their plusargs (for example ``test=markers``).
      - ``make crossbar-order``: eight of eleven runs failed before the
        fix, none after; the whole sign-off of runs c3 and s4 on the new
        RTL.
+
+Memory test plan (release 1.1)
+------------------------------
+
+The memory test section of the plan was reviewed before its RTL was
+written. A first reading, given only the requirements, the plan and the
+kit's SRAM views, was cut off after it had reported two findings, M1 and
+M2. Two further findings of that reading were lost and are not known. A
+second reading with the same material, which knew of M1 and M2, found M3
+and the power figure behind M6. M4 and M5 were found while the plan was
+being fixed. The SRAM address and data budgets, the wire delay of the two
+broadcast bits and the fit of the ECO to the frozen layout were recomputed
+and held. The fixes below are those of the release 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - ``stamp_ready`` is high while the core is idle, so a beat can
+       transfer at the edge of the request's cycle. A frame-start beat with
+       stamps then takes the write stage from the test, whose next element
+       fails a good SRAM, and the frame loses its first beat's counts. A
+       frame-end beat still in the ingress lets a pass start under the
+       test.
+     - Two-step request in ``mem_test``. Any of ``frame_open``,
+       ``start_held``, ``pass_request``, ``pass_busy`` and ``clear_busy``
+       (``busy_now``) refuses at once. Otherwise ``pending`` and
+       ``stamp_hold`` hold ``stamp_ready`` low through the ingress, and at
+       ``drain_done`` the same terms decide between ``start_now`` and
+       ``refuse_now``. The lifetime engine sees the drain only while no test
+       runs (``engine_drain_done`` in ``flim_engine``).
+     - Memory test runs of the release 1.1 testbench: a request in the same
+       cycle as a frame-start beat and as a frame-end beat, and a request
+       in each busy state.
+   * - M2
+     - medium
+     - With the status flops clocked only while the test runs, a request
+       refused after a passing test leaves 0x0002, which reads as a pass. A
+       taken request after a refusal that keeps bit 3 reads as running and
+       refused.
+     - The status flops of ``mem_test`` have a gate of their own, enabled
+       by ``status_update`` (a taken request, ``refuse_now``, ``end_now``
+       or a mismatch). A taken request clears ``finished``, ``failed``,
+       ``fail_banks`` and ``first_fail`` and loads ``refused`` from
+       ``busy_now``, and ``refuse_now`` sets it.
+     - Testbench cases: a refusal after a passing test, and a taken request
+       after a refusal.
+   * - M3
+     - high
+     - If test reads were forwarded like stamp reads, every read of the four
+       read-and-write elements would return the word that its own write is
+       about to store, because that write follows the read by one cycle. A
+       good chip would report fail bits 0xFF, and 4,096 of each bank's 5,120
+       reads would never look at the SRAM.
+     - No change was needed. ``bank_pipeline`` sets ``match_write``,
+       ``match_hist1`` and ``match_hist2`` only for a stamp read
+       (``read_stamp``), and ``eng_rd_data`` is ``rd_q``, so a test read
+       always returns the SRAM's word. The gate on the match bits that the
+       plan called for was left out.
+     - The memory test pattern of the Murphi bank pipeline model; the
+       testbench's clean-memory run with forwarding active just before the
+       request; the planted-fault runs.
+   * - M4
+     - high
+     - At an element boundary, such as ascending r1,w0 ending with a write
+       of word 511 and descending r0,w1 starting with a read of it, the
+       first read meets the last write on one edge or is forwarded from it.
+       That word is then untested, or reads the macro's unresolved word.
+     - ``mem_test`` sets ``gap`` before elements 3 and 5, which start on
+       the word written last, so their first read comes one edge after that
+       write. Test reads are not forwarded (M3).
+     - Faults planted at words 0 and 511, each found by the element that
+       starts there.
+   * - M5
+     - medium
+     - A 32-bit test word bus from the unit in the southeast to all eight
+       channels adds 256 long nets to channels that already carry the stamp
+       bus and the clock trunks.
+     - ``mem_test`` broadcasts ``clear_value`` and ``clear_alternate``, and
+       each ``bank_pipeline`` forms ``clear_word`` from them and
+       ``eng_clr_addr[0]``.
+     - Placed congestion and the trunk report on the ECO layout (run e1).
+   * - M6
+     - medium
+     - The test reads and writes all eight SRAMs in every cycle of its
+       read-and-write elements, about 59 mW of SRAM power by the Liberty
+       energies, against 4.8 mW in the functional workload on which power
+       and IR drop were signed off.
+     - Power and static IR drop are judged on the memory test run as well
+       as on the workload.
+     - Sign-off power and static IR drop on the memory test run of the ECO
+       configuration (run e1).

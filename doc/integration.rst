@@ -324,14 +324,131 @@ holds both at 0. In ``test_mode`` the reset pins reach every flop directly
 and the SRAM port enables are off. Change a reset only away from the shift
 clock edges.
 
-Memory test
------------
+SRAM test access
+----------------
 
 The SRAMs' BIST enables and BIST inputs are tied to 0 inside the block,
 their ``*_DLY`` pins are tied to 1, and their port enables are off in
-``test_mode``. The chip therefore has no test access to the memories
-beyond the block's function, and this release has no memory test. This is
-a limitation of the release: a faulty SRAM bit shows only as a wrong
-histogram count in operation. The block writes zero to every SRAM word
-after each release of ``core_rst_n``, so operation always starts from known
-contents.
+``test_mode``. The chip therefore has no test access to the memories beyond
+the block's function. Release 1.0 has no memory test, so a faulty SRAM bit
+shows there only as a wrong histogram count in operation. The block writes
+zero to every SRAM word after each release of ``core_rst_n``, so operation
+always starts from known contents.
+
+Memory test (release 1.1)
+-------------------------
+
+Release 1.1 and later.
+
+From release 1.1 the block tests its eight SRAMs with a March C- test at
+the core clock, in the functional mode. You start the test and read its
+result with ordinary register packets on the configuration link, so it
+needs no pin of its own. VERSION (0x00) reads 0x0110 in a block that has
+the test.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+1. Stop the frames from the TDC array and wait until the block is idle.
+   Read STATUS (0x07) until bits 0, 1, 2 and 4 are 0: no frame open, no
+   pass, no histogram clear and no held start.
+2. Send the request, a write of 0x0001 to MEM_TEST (0x09).
+3. Read MEM_TEST_STATUS (0x0A) until bit 1 (finished) or bit 3 (refused)
+   is set.
+4. If the test failed, read MEM_TEST_FAIL (0x0B).
+
+These are the packets, in the format of the *flim_engine specification*,
+section Packets:
+
+=========================== ====================================== ==============================
+packet                      words on ``link_cfg_data``             response on ``link_out``
+                            (``link_cfg_last``)
+=========================== ====================================== ==============================
+request a test              0x0009 (0), then 0x0001 (1)            none
+read STATUS                 0x4007 (1)                             type 3, data 0x0700_NNNN
+read MEM_TEST_STATUS        0x400A (1)                             type 3, data 0x0A00_NNNN
+read MEM_TEST_FAIL          0x400B (1)                             type 3, data 0x0B00_NNNN
+=========================== ====================================== ==============================
+
+NNNN is the register's value. MEM_TEST_STATUS reads:
+
+=========== ====================================================================
+value       meaning
+=========== ====================================================================
+0x0000      no result. The request is still waiting for the block to drain,
+            which takes a few core cycles, or no request was taken since the
+            last core reset. If it stays 0x0000 once the test's length has
+            passed, send the request again.
+0x0001      the test runs
+0xNN05      the test runs and has already failed in the banks of NN
+0x0002      the test has ended and every bank passed
+0xNN06      the test has ended and failed. Bit 8 + b of the value is set for
+            each failing bank b, and MEM_TEST_FAIL holds the first failure
+0x0008      the request was refused because the block was not idle, or
+            because a beat taken at the request opened or ended a frame.
+            Wait until the block is idle and send it again
+=========== ====================================================================
+
+MEM_TEST_FAIL gives the word address in bits [8:0], the bank in [11:9], the
+March C- element in [14:12] and the background in bit 15 (0 alternating,
+1 solid). The *flim_engine interface*, section Memory test, has the full
+bit tables.
+
+The test runs for 6,151 ``core_clk`` cycles, 53.5 us at 115 MHz. Before it
+the block drains whatever the stamp path still holds, which takes one core
+cycle when the block is idle. Each status read crosses the register
+handshake and the output FIFO, so a poll takes some link cycles of its
+own.
+
+Stamp bus and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+``stamp_ready`` is low from the core cycle after the request reaches the
+register file until the test ends or the request is refused, for 6,153
+core cycles with the block idle. The TDC array must hold its beat while
+``stamp_ready`` is low, as at any other time, and no frame can start. A
+beat that transfers at the edge of the request's own cycle is taken, and
+if it opens or ends a frame the request is refused. Register writes and
+reads are taken as usual during the test.
+
+After a passing test every histogram word is zero, and frames can start at
+once. After a failing test the histogram contents are undefined. Read the
+status first, then assert ``core_rst_n``, which clears the histograms and
+the test's status, before the next frame. A core reset during the test
+aborts it and clears its status. A link reset alone does not stop it, and
+you can read the status once the link is back.
+
+Coverage and limits
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+* The SRAMs' own BIST pins stay tied off inside the block, so the macros'
+  BIST cannot be reached from the chip.
+* The test has no repair. A failing bank cannot be mapped out.
+* There is no retention or data-retention test. Every word is read again
+  within 1,024 core cycles (8.9 us) of its write, at the supply that the
+  chip applies.
+* The block's sign-off DRC and LVS do not check the inside of the SRAM
+  macros.
+* In ``test_mode`` the SRAM port enables are off, so a test reports every
+  bank failing (0xFF06). Run it with ``test_mode`` and ``scan_en`` at 0.
+
+Power during the test
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+In most of the test every SRAM reads one word and writes one word in every
+cycle. By the energies of the SRAM's slow Liberty view (29.2 pJ a read,
+35.0 pJ a write) that is about 59 mW of SRAM power for the eight banks at
+115 MHz, about 49 mW averaged over the whole test, and about 72 mW by the
+typical view. The functional workload draws about 4.8 mW of SRAM power, so
+the test, not the workload, sets the block's peak supply current. These are
+estimates from the SRAM's Liberty. The sign-off of release 1.1 judges power
+and static IR drop on the memory test run as well as on the workload, and
+your supply grid must carry that current for the 53.5 us of the test.

@@ -49,26 +49,32 @@ Registers
 
 Registers are 16 bits wide. Unused bits read 0 and ignore writes.
 
-======= ============= ==== ======== ========================================================
-address name          kind reset    content
-======= ============= ==== ======== ========================================================
-0x00    VERSION       RO   0x0100   design version
-0x01    OFFSET        RW   0x0000   [11:0] first code of bin 0
-0x02    BIN_SHIFT     RW   0x0000   [2:0] bin width is 2^BIN_SHIFT codes
-0x03    PULSES_LO     RW   0xFFFF   [15:0] of N, the laser pulses per frame
-0x04    PULSES_HI     RW   0x00FF   [7:0] is N[23:16]
-0x05    ZERO_OFFSET   RW   0x0000   lifetime zero, unsigned 12.4 code units
-0x06    COMMIT        RW   0x0000   write bit 0 = 1 to set the commit pending flag; reads
-                                    the flag in bit 0; writing 0 has no effect
-0x07    STATUS        RO   0x0000   [0] frame open, [1] pass running, [2] histogram clear
-                                    running, [3] commit pending, [4] start held
-0x08    FRAME_COUNT   RO   0x0000   frame-end passes finished since reset, wraps
-======= ============= ==== ======== ========================================================
+======= ================= ==== ======== ========================================================
+address name              kind reset    content
+======= ================= ==== ======== ========================================================
+0x00    VERSION           RO   0x0110   design version, 0x0110 from release 1.1 (0x0100 in
+                                        release 1.0)
+0x01    OFFSET            RW   0x0000   [11:0] first code of bin 0
+0x02    BIN_SHIFT         RW   0x0000   [2:0] bin width is 2^BIN_SHIFT codes
+0x03    PULSES_LO         RW   0xFFFF   [15:0] of N, the laser pulses per frame
+0x04    PULSES_HI         RW   0x00FF   [7:0] is N[23:16]
+0x05    ZERO_OFFSET       RW   0x0000   lifetime zero, unsigned 12.4 code units
+0x06    COMMIT            RW   0x0000   write bit 0 = 1 to set the commit pending flag; reads
+                                        the flag in bit 0; writing 0 has no effect
+0x07    STATUS            RO   0x0000   [0] frame open, [1] pass running, [2] histogram clear
+                                        running, [3] commit pending, [4] start held,
+                                        [5] memory test running (1.1)
+0x08    FRAME_COUNT       RO   0x0000   frame-end passes finished since reset, wraps
+0x09    MEM_TEST          RW   0x0000   (1.1) write bit 0 = 1 to request a memory test;
+                                        writing 0 has no effect; reads 0
+0x0A    MEM_TEST_STATUS   RO   0x0000   (1.1) state and result of the memory test
+0x0B    MEM_TEST_FAIL     RO   0x0000   (1.1) first mismatch of the memory test
+======= ================= ==== ======== ========================================================
 
 Reads of OFFSET, BIN_SHIFT, PULSES_LO, PULSES_HI and ZERO_OFFSET return the
 written value, not the shadow value in use. A read of an address above
-0x08 returns a response with the unmapped bit set and data 0. A write to a
-read-only or unmapped address has no effect.
+0x0B (above 0x08 in release 1.0) returns a response with the unmapped bit
+set and data 0. A write to a read-only or unmapped address has no effect.
 
 Output words
 ------------
@@ -99,6 +105,124 @@ the words of earlier frames that are still in the FIFO.
 
 After ``core_rst_n`` is asserted with a read outstanding, the aborted
 response is offered within eight ``link_clk`` cycles.
+
+Memory test
+-----------
+
+Release 1.1 and later.
+
+The block runs a March C- test of its eight bank SRAMs when you request
+one. The *flim_engine specification*, section Memory test, describes how
+it works. This section gives what you see at the ports and the registers.
+
+Request and length
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+A request is a write of bit 0 = 1 to MEM_TEST (0x09), and the request's
+cycle is the core cycle in which the write reaches the register file. A
+request while a test is pending or running is ignored. Every other request
+is taken. At its edge MEM_TEST_STATUS bits [3:1] and [15:8] and all of
+MEM_TEST_FAIL are cleared, and the request is then decided in two steps:
+
+1. If a frame is open, a frame start is held, a frame-end beat has been
+   taken whose pass has not started, a pass runs or the histogram clear
+   runs, the request is refused at once. MEM_TEST_STATUS reads 0x0008 from
+   the next cycle, and ``stamp_ready`` is not affected.
+2. Otherwise the request is pending. ``stamp_ready`` is low from the cycle
+   after the request's cycle, so only a beat that transfers at the edge of
+   the request's cycle can still enter. Once every beat in the block has
+   drained, the conditions of step 1 are checked again. If that beat has
+   opened or ended a frame, the request is refused, bit 3 is set, and
+   ``stamp_ready`` rises at the edge after the one that sets bit 3 (unless
+   the frame-end pass holds it low). Otherwise the test starts.
+
+While the request is pending, MEM_TEST_STATUS reads 0x0000 and STATUS bit 5
+is 0. Once the test starts, STATUS bit 5 and MEM_TEST_STATUS bit 0 are 1
+for exactly 6,151 core cycles. The edge that clears them sets bit 1
+(finished) and records the last compare, so a read taken in the first cycle
+after the test returns the final result. ``stamp_ready`` rises at the edge
+after the one that ends the test. In short, ``stamp_ready`` is low from the
+cycle after the request's cycle until the test ends or the request is
+refused, and it rises one cycle later.
+
+With no beat in the block at the request and none transferred at its edge,
+the test starts at the end of the first cycle in which ``stamp_ready`` is
+low, and ``stamp_ready`` is low for exactly 6,153 cycles. A beat that
+transfers at the edge of the request's cycle delays the start until it has
+drained. A beat outside a frame adds two cycles without stamps and three
+with stamps, which are discarded and counted.
+
+MEM_TEST_STATUS
+~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+======= ============ ==============================================================
+bits    field        meaning
+======= ============ ==============================================================
+0       running      1 while the test runs, the same as STATUS bit 5
+1       finished     set by the edge that ends the test
+2       failed       set by the first compare that finds a mismatch
+3       refused      the last request that was taken was refused
+7:4     0
+15:8    fail banks   bit 8 + b is set once a compare has found a mismatch in bank b
+======= ============ ==============================================================
+
+============= ==============================================================
+value         meaning
+============= ==============================================================
+0x0000        no result: after a core reset, or while a request is pending
+0x0001        the test runs
+0xNN05        the test runs and has failed so far in the banks of NN
+0x0002        the test has ended and every bank passed
+0xNN06        the test has ended and failed, NN holds the fail banks
+0x0008        the last request was refused
+============= ==============================================================
+
+The value holds until the next request that is taken, or a core reset.
+
+MEM_TEST_FAIL
+~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+The first compare that finds a mismatch records its step, the lowest bank
+that failed in it and the word address. Later mismatches only add fail
+banks to MEM_TEST_STATUS. After a passing test MEM_TEST_FAIL reads 0x0000.
+A recorded failure never reads 0x0000, because element 0 only writes.
+
+======= ============ ==============================================================
+bits    field        meaning
+======= ============ ==============================================================
+8:0     word         word address of the failing read
+11:9    bank         lowest bank that failed in that compare
+14:12   element      March C- element, 1 to 5 (table below)
+15      background   0 alternating, 1 solid
+======= ============ ==============================================================
+
+The step field, bits [15:12], names the background and the element. Steps
+0x0 and 0x8 never appear, because element 0 has no read, and neither do
+0x6, 0x7, 0xE and 0xF.
+
+============ ====== ======= ================== ==========
+alternating  solid  element on each word       direction
+============ ====== ======= ================== ==========
+0x0          0x8    0       write 0            ascending
+0x1          0x9    1       read 0, write 1    ascending
+0x2          0xA    2       read 1, write 0    ascending
+0x3          0xB    3       read 0, write 1    descending
+0x4          0xC    4       read 1, write 0    descending
+0x5          0xD    5       read 0             ascending
+============ ====== ======= ================== ==========
+
+Each element walks words 0 to 511 (ascending) or 511 to 0 (descending), one
+word a cycle, at the same address in all banks. Elements 3 and 5 start
+after one idle cycle. In the alternating background word "0" is
+0x5555_5555 at even addresses and 0xAAAA_AAAA at odd ones, and in the solid
+background it is 0x0000_0000. Word "1" is the complement of word "0". The
+alternating background runs first.
 
 Where requests meet
 -------------------
@@ -236,6 +360,58 @@ first cycle after a reset ends     A word offered then is held off until ``link_
                                    first four ``link_clk`` rising edges, and the first word
                                    can transfer at the fifth.
 both resets                        Every unit to its reset values.
+================================== ==========================================================
+
+Memory test requests
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+================================== ==========================================================
+case                               outcome
+================================== ==========================================================
+request in the same cycle as a     The request is pending and the beat enters. After the
+frame-start beat, no frame open    drain the frame is open, so the request is refused
+                                   (MEM_TEST_STATUS 0x0008), no test runs, and
+                                   ``stamp_ready`` rises at the edge after the refusal. The
+                                   frame keeps the beat and its stamps.
+request in the same cycle as a     Refused (0x0008), at once, or after the drain if the
+frame-end beat                     frame's opening beat is still in the ingress. The frame
+                                   ends with the beat and its pass runs as usual.
+request while a frame is open, a   Refused at once (0x0008). ``stamp_ready`` is not
+start is held, a pass runs or the  affected.
+histogram clear runs
+request while a request is pending Ignored. No status bit changes and the test goes on. This
+or the test runs                   includes the last cycle of the test.
+request in the first cycle after   Taken like any other.
+the test ends
+MEM_TEST write with bit 0 = 0      No effect.
+register write during the test     Taken as usual. A setting or COMMIT takes effect as at
+                                   any other time, at a frame start after a commit. A write
+                                   to MEM_TEST_STATUS or MEM_TEST_FAIL has no effect.
+register read during the test      Taken as usual. MEM_TEST_STATUS reads 0x0001 and STATUS
+                                   has bit 5 set.
+refused request after a passing    MEM_TEST_STATUS goes from 0x0002 to 0x0008 and
+test                               MEM_TEST_FAIL reads 0x0000, so a refusal never reads as
+                                   a pass.
+taken request after a refusal      Bit 3 clears at the request. MEM_TEST_STATUS reads
+                                   0x0000 while the request is pending, 0x0001 while the
+                                   test runs, then its result.
+stamp beats against the test       None meet. Only a beat at the edge of the request's cycle
+                                   enters, and it drains before the test starts.
+frame-end pass against the test    None meet. A frame end not yet passed refuses the
+                                   request, and no pass starts while the test runs.
+``core_rst_n`` while a request is  The request or test is abandoned. MEM_TEST_STATUS and
+pending or the test runs           MEM_TEST_FAIL read 0x0000, and the histogram clear
+                                   follows the release as after any core reset.
+``link_rst_n`` while the test runs The test runs on and its status stays. An outstanding
+                                   read gets no response, as at any time, so you read the
+                                   status again once the link is back.
+``test_mode`` high during a test   The SRAM ports are off, and every bank fails
+                                   (MEM_TEST_STATUS 0xFF06).
+histogram contents after a test    Every word is zero after a passing test. After a failing
+                                   test they are undefined until the next core reset. A
+                                   refused request leaves them as they were.
 ================================== ==========================================================
 
 Counters at their limits

@@ -7,7 +7,8 @@ to eight TDC stamps a cycle, counts each stamp into a 32-bin histogram of its
 pixel, and at the end of each frame turns every pixel's histogram into a
 16-bit lifetime and a 16-bit photon count, which leave on the readout link.
 The block is one flat level on IHP SG13G2, closed at 115 MHz for a
-fifteen-year long-life grade.
+fifteen-year long-life grade. Release 1.1 adds a march test of the eight
+bank SRAMs, run from the configuration link.
 
 The ports, the register map, the output words and the outcome of every case
 in which requests meet are given in the interface description. This document
@@ -52,6 +53,8 @@ decoder           ``cfg_decoder``                    link   configuration packet
                                                             link output register
 crossings         ``cdc_handshake``, ``async_fifo``  both   register requests into the core, output
                                                             words to the link
+memory test (1.1) ``mem_test``                       core   March C- test of the bank SRAMs through
+                                                            the engine ports, test status
 wrappers          ``clock_gate``, ``sync_2ff``,             every SRAM, clock gate and synchronizer
                   ``reset_sync``, ``sram_2p_512x32``        is instantiated through these
 ================= ================================== ====== ==========================================
@@ -74,7 +77,9 @@ accepted and has no effect.
 offered beat. It is low while ``core_rst_n`` is asserted, during the
 histogram clear that follows its release, from the cycle after a frame-end
 beat until the cycle after the frame-end pass ends, and while the skid
-register is full.
+register is full. From release 1.1 it is also low from the cycle after a
+memory test request until the test ends or the request is refused (section
+Memory test).
 
 The ingress holds up to four beats: the input register, the skid register,
 the binning register and the beat held in the crossbar. The skid register
@@ -481,6 +486,248 @@ Every register group with an enable is gated, by ``clock_gate``
 (sg13g2_slgcp_1) or by synthesis. The FIFO's 16 storage words sit behind
 one gate each. A script reports the share of flops behind a gate.
 
+Memory test
+-----------
+
+Release 1.1 and later.
+
+The block can test its eight bank SRAMs with a March C- test at the core
+clock, which you start and read through registers on the configuration
+link. The test unit, ``mem_test``, sits in the core domain beside the
+lifetime engine and the register file. It reaches the SRAMs through each
+bank pipeline's engine read port (``eng_rd_en``, ``eng_rd_addr``,
+``eng_rd_data``) and engine clear port (``eng_clr_en``, ``eng_clr_addr``).
+While the test runs, a select in front of the lifetime engine's outputs
+gives these ports to the test, so the test reaches the SRAMs through the
+same ports, muxes and enables as the function. The SRAMs' BIST inputs stay
+tied off.
+
+Algorithm
+~~~~~~~~~
+
+Release 1.1 and later.
+
+The test runs March C- on all eight banks at once, first with the
+alternating background and then with the solid one. Each element walks
+the 512 words at one word a cycle, at the same address in every bank:
+
+======= ========== ================== ============================
+element direction  on each word       first word
+======= ========== ================== ============================
+0       ascending  write 0            0
+1       ascending  read 0, write 1    0
+2       ascending  read 1, write 0    0
+3       descending read 0, write 1    511, after one gap cycle
+4       descending read 1, write 0    511
+5       ascending  read 0             0, after one gap cycle
+======= ========== ================== ============================
+
+=========== ============= ================================ ======================
+background  FAIL bit 15   word "0"                         word "1"
+=========== ============= ================================ ======================
+alternating 0             0x5555_5555 at even addresses,   the complement of "0"
+                          0xAAAA_AAAA at odd ones
+solid       1             0x0000_0000                      0xFFFF_FFFF
+=========== ============= ================================ ======================
+
+Reads use port A and writes use port B with the full write mask, as in
+function. Every read is compared on all 32 bits. The last element of the
+solid background reads zero everywhere, so a passing test leaves every word
+zero.
+
+Read and write timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+In a read-and-write element the read and the write of word k are issued in
+the same cycle t. The SRAM samples the read address at the edge that ends
+cycle t, and the write stage writes word k at the next edge. That edge
+carries the read of the element's next word, never word k, so no edge reads
+and writes the same word, which the macro does not resolve (section Word
+layout). The read of a word therefore comes one edge before its write.
+
+An element that starts on the word that the element before it wrote last
+would read that word at the edge of its write. Element 3 starts at word
+511, which element 2 writes last, and element 5 starts at word 0, which
+element 4 writes last. Each of them waits one idle cycle (a gap) before its
+first read. The other elements start on a word that was not written at the
+element's first edge, and element 0 of the solid background follows an
+element that only reads.
+
+A read's word is captured in ``rd_q`` and is on ``eng_rd_data`` two cycles
+after the read was issued. ``mem_test`` compares the eight words there with
+the expected word and registers the result, and the status takes it one
+cycle later.
+
+Test reads are never forwarded. The bank pipeline sets its three match bits
+(``match_write``, ``match_hist1`` and ``match_hist2``) only for a stamp read
+(``read_stamp``), and its engine read port returns ``rd_q`` directly
+(``eng_rd_data = rd_q``). This matters because the write of word k falls
+inside the window in which a stamp read of word k would be forwarded, and a
+forwarded word would leave the cell untested. No stamp enters while the
+test runs, so the match bits stay low throughout, and no gate was added for
+the test.
+
+Test words
+~~~~~~~~~~
+
+Release 1.1 and later.
+
+The test writes through the engine clear port. ``mem_test`` broadcasts two
+bits to the eight banks, ``clear_value`` (the value written) and
+``clear_alternate`` (the alternating background), and each bank forms its
+32-bit ``clear_word`` from them and the parity of its clear address
+(``eng_clr_addr[0]``). With f = ``clear_value`` XOR (``clear_alternate`` AND
+``eng_clr_addr[0]``), every odd bit of ``clear_word`` is f and every even bit
+is f XOR ``clear_alternate``. The write stage takes
+``write_data <= modify_valid ? word_new : clear_word``. Both bits are low in
+every cycle in which the test does not write, so the engine's clears during
+a pass and the clear after reset still write zero. Broadcasting two bits
+instead of the word keeps 256 long nets out of the channels, which already
+carry the stamp bus and the clock trunks.
+
+Request and start
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+A request is a register write to MEM_TEST (0x09) with bit 0 = 1. It is
+taken in the core cycle in which the write reaches the register file. A
+request while a test is pending or running is ignored and changes nothing.
+Every other request first clears MEM_TEST_STATUS bits [3:1] and [15:8] and
+MEM_TEST_FAIL, and is then decided in two steps. Two steps are needed
+because ``stamp_ready`` can be high in the request's cycle, so a beat can
+still transfer at that cycle's edge.
+
+1. The request is refused at once, and MEM_TEST_STATUS bit 3 is set, if a
+   frame is open, a frame start is held, a frame end waits for its pass
+   (``pass_request``), a pass runs or the clear after reset runs.
+   Otherwise the request is pending, and ``stamp_ready`` is low from the
+   cycle after the request's cycle.
+2. While the request is pending, the test waits until the ingress, the
+   crossbar's held beat, every queue and every bank pipeline are empty
+   (``drain_done``), and then checks the conditions of step 1 again. If
+   one holds, which happens when the beat taken at the request's edge
+   opened or ended a frame, the request is refused, bit 3 is set and
+   ``stamp_ready`` is released. Otherwise the test starts at the end of that
+   cycle.
+
+While the test runs, STATUS bit 5 and MEM_TEST_STATUS bit 0 are 1 and
+``stamp_ready`` is low. The lifetime engine cannot start a pass, because it
+sees the drain as done only while no test runs. Register writes and reads
+are taken as usual, and a written setting still reaches the shadow settings
+only at a frame start after a commit.
+
+Length
+~~~~~~
+
+Release 1.1 and later.
+
+Each background takes 6 x 512 word cycles and two gaps, 3,074 cycles, so
+the test issues words for 6,148 cycles. The last read is compared two
+cycles after its issue and its result is registered at the end of that
+cycle. The edge after it ends the test, sets the finished bit and records
+the last compare. The test therefore runs for exactly 6,151 core cycles,
+counted from the first cycle after the edge that starts it, which is
+53.5 us at 115 MHz. A read of MEM_TEST_STATUS in the first cycle after the
+test sees the final result.
+
+The drain of step 2 comes before this. With the block idle at the request
+it takes one cycle, so ``stamp_ready`` is low for 6,153 cycles: the drain
+cycle, the 6,151 cycles of the test and the cycle after it. A beat that
+transfers at the edge of the request's cycle lengthens the drain until it
+has left the block.
+
+The first estimate of about 2 x 10 x 512 = 10,240 cycles plus the gaps
+counted the read and the write of each word in cycles of their own. This
+design overlaps the write of one word with the read of the next, so the
+test takes 6,151 cycles.
+
+Registers
+~~~~~~~~~
+
+Release 1.1 and later.
+
+======= ================= =========================================================
+address name              content
+======= ================= =========================================================
+0x00    VERSION           0x0110 (1.1)
+0x07    STATUS            adds [5] memory test running (1.1)
+0x09    MEM_TEST          write bit 0 = 1 to request a test, reads 0 (1.1)
+0x0A    MEM_TEST_STATUS   [0] running, [1] finished, [2] failed, [3] last request
+                          refused, [15:8] fail bit of each bank (1.1)
+0x0B    MEM_TEST_FAIL     first mismatch: [15:12] step, [11:9] bank, [8:0] word
+                          address (1.1)
+======= ================= =========================================================
+
+Each compare ORs its mismatching banks into MEM_TEST_STATUS [15:8]. The
+first mismatching compare sets bit 2 and records its step (background and
+element), the lowest failing bank of that compare and the word address in
+MEM_TEST_FAIL. Both registers hold their value until the next request that
+is taken, or a core reset. The bit tables are in the interface description.
+
+Resets and results
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+=================== ===========================================================
+event               effect on the memory test
+=================== ===========================================================
+``core_rst_n``      The test or the pending request is abandoned, and
+                    MEM_TEST_STATUS and MEM_TEST_FAIL read 0. The clear after
+                    reset then writes zero to every word.
+``link_rst_n``      The test runs on, and its status stays. You can read it
+alone               once the link is back. A request whose write had reached
+                    the handshake at the reset may or may not take effect, as
+                    for any write.
+=================== ===========================================================
+
+A passing test leaves every histogram word zero, as after the clear after
+reset, so a frame can follow at once. After a failing test the histogram
+contents are undefined until the next core reset. A refused request leaves
+them as they were. The test changes no setting and no counter of the frame
+status word, and FRAME_COUNT stays as it is.
+
+The test is meant for the functional mode. In ``test_mode`` the SRAM port
+enables are off, so no word is written or read and a test reports every
+bank failing (MEM_TEST_STATUS 0xFF06).
+
+Power
+~~~~~
+
+Release 1.1 and later.
+
+In its four read-and-write elements the test reads and writes every SRAM in
+every cycle. By the energies of the SRAM's slow Liberty view, 29.2 pJ a read
+and 35.0 pJ a write, that is about 59 mW of SRAM power for the eight banks
+at 115 MHz. Averaged over the whole test (5,120 reads and 5,120 writes a
+bank in 6,151 cycles) it is about 49 mW. The typical view's energies
+(36.0 pJ and 42.3 pJ) give about 72 mW. The functional workload draws about
+4.8 mW of SRAM power, so power and static IR drop are judged on the memory
+test run as well as on the workload. These figures rest on the SRAM's
+Liberty and are estimates.
+
+Clock gating, scan and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 and later.
+
+The test adds 96 flops, all in ``mem_test`` and all on ``core_clk``. The
+sequencer, the read tracking and the compare registers sit behind one
+``clock_gate`` enabled while the test runs or starts. The status flops sit
+behind a second gate enabled on their own updates (a taken request, a
+refusal, a mismatch and the end of the test), so a refusal is recorded
+although no test runs. The two state flops, pending and running, take the
+clock ungated. Both gates take ``scan_en`` on their test enable.
+
+Every new flop is a scan flop on one of the existing ``core_clk`` chains 0
+to 6, so no chain mixes clocks. The test and its status are in the core
+domain only. The host reads the status through the register read handshake
+that every register uses, so release 1.1 adds no crossing between the
+clocks.
+
 Floorplan
 ---------
 
@@ -765,4 +1012,56 @@ stamp ports             3.5 ns outside, 5.2 ns inside, with the first register
 link ports              9 ns outside on the 20 ns ``link_clk``
 crossings               every path between the clocks bounded to 8.695 ns
                         without clock latency, hold not checked
+memory test (1.1)       estimate: the two broadcast bits run from the
+                        southeast to all eight channels, about 2.7 mm of
+                        repeated wire (about 1.5 ns aged), then through one
+                        XOR and the write-stage mux into ``write_data``. A
+                        request reaches the register of ``stamp_ready`` in
+                        its own cycle
 ======================= =======================================================
+
+Release 1.1 build
+-----------------
+
+Release 1.1 and later.
+
+Release 1.1 adds the memory test as a functional ECO on the routed database
+of release 1.0. The frozen RTL, testbench and flow of release 1.0 stay as
+they are, and make still rebuilds release 1.0 from them. The change is a
+patch in ``eco/``, which make applies to copies of the RTL and the
+testbench. The patched RTL changes ``bank_pipeline`` (the two broadcast
+bits and ``clear_word``), ``reg_file`` (registers 0x09 to 0x0B, STATUS bit 5
+and VERSION) and ``flim_engine`` (the new unit, the select in front of the
+engine ports and the holds on the ingress and the engine), and adds
+``mem_test``.
+
+The ECO synthesizes the patched RTL and copies into the routed database
+only the cones that differ: the new unit's cells and flops, the changed
+write-stage and register-file cones, and the select in front of the engine
+ports. Gates left without a load are removed. Every unchanged cell is
+locked in place. The new cells are placed in free rows near their loads,
+the new flops are stitched into the ``core_clk`` scan chains, and the two
+new clock gates are hooked to the clock tree at leaf buffers of their
+region. A net that feeds a clock gate is a trunk net (section Clocking), so
+the net that takes a new gate must then meet the trunk rule. Routing is
+incremental, and the trunk nets are held on their Metal4 and Metal5 stacks
+at double width. The ECO has its own sign-off configuration with the same
+limits, which also holds the pins, the outline and the placement of every
+unchanged cell to release 1.0.
+
+Throughput, the frame-end pass and the port budgets are unchanged. The new
+paths are timed at the aged slow corner with the limits of this
+specification, and the write stage's new mux leg must keep the slack of the
+forwarding loop.
+
+Size
+~~~~
+
+Release 1.1 and later.
+
+The new unit holds 96 flops and two clock gates. The ECO is estimated at
+about 100 flops and 800 to 1,000 cells added with the layout's buffers,
+which is 2.5 to 3% of the planned 32,000 cells, on top of the 33,756 placed
+cells of release 1.0.
+
+.. figures from run e1
