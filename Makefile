@@ -92,6 +92,7 @@ CHECK_LAYOUT ?= $(BUILD)
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/path_groups.mk
+include eco/eco.mk
 
 # Sign-off
 early: $(PLACED_DEF)
@@ -110,7 +111,7 @@ signoff: final
 # being worked on in the default build folder.
 CI_BUILD   ?= build/ci/$(TOP)
 CI_THREADS ?= 4
-CI_STEPS   := ci-signoff ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS   := ci-signoff ci-eco-bench ci-place ci-equiv ci-early ci-floorplan
 CI_MAKE     = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) FLOW_BUILD=$(CI_BUILD) \
               LAYOUT_NETLIST=$(CI_BUILD)/synth/$(TOP).v FLOW_THREADS=$(CI_THREADS) \
               SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
