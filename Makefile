@@ -98,12 +98,14 @@ include eco/eco.mk
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Sign-off run, then the project's own checks and the path groups on the same layout
+# Sign-off run, then the project's own checks and the path groups on the same layout,
+# then the same for the ECO of release 1.1
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_LAYOUT=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Continuous integration

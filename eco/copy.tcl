@@ -51,16 +51,21 @@ proc nearest_net {candidates x y} {
     return $best
 }
 
+# Escape bus brackets in new names, as the database holds the names it read
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_net {name} {
     if {[$::block findNet $name] ne "NULL"} { error "eco: net $name exists" }
-    odb::dbNet_create $::block $name
+    odb::dbNet_create $::block [db_name $name]
 }
 
 # Create a cell at its estimated place and join its pins
 proc eco_cell {name master_name x y connections} {
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no master $master_name" }
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master [db_name $name]]
     if {$inst eq "NULL"} { error "eco: cannot create $name" }
     set x [expr {round($x * $::dbu)}]
     set y [expr {round($y * $::dbu)}]

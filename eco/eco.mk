@@ -133,7 +133,7 @@ eco-layout: eco-final
 ECO_FROZEN := signoff/$(TOP)-$(ECO_NAME).frozen.toml
 
 $(ECO_FROZEN): $(ECO_FINAL_DEF) $(ECO_BASE_DEF) eco/frozen.py
-	python3 eco/frozen.py --start $(ECO_BASE_ODB) --base-def $(ECO_BASE_DEF) --eco-def $(ECO_FINAL_DEF) --output $@
+	python3 eco/frozen.py --start $(ECO_BASE_DEF) --base-def $(ECO_BASE_DEF) --eco-def $(ECO_FINAL_DEF) --output $@
 
 eco-frozen: $(ECO_FROZEN)
 

@@ -199,8 +199,9 @@ def parse_routing(words, index, layout, special, net_name, default_width):
                                            "x2": x / dbu, "y2": y / dbu})
                         previous = (x, y)
                 elif words[index] == "RECT":
+                    # A patch is written as ( dx1 dy1 dx2 dy2 ) or as two points
                     points, index = read_points(words, index + 1)
-                    (ax, ay), (bx, by) = [(int(p[0]), int(p[1])) for p in points]
+                    ax, ay, bx, by = [int(value) for point in points for value in point][:4]
                     px, py = previous if previous else (0, 0)
                     shapes.append({"kind": "patch", "layer": layer, "width": None,
                                    "x1": (px + ax) / dbu, "y1": (py + ay) / dbu,
