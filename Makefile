@@ -98,14 +98,18 @@ include eco/eco.mk
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Sign-off run, then the project's own checks and the path groups on the same layout,
-# then the same for the ECO of release 1.1
-signoff: final
+# Sign-off runs of release 1.0 and of the ECO of release 1.1 side by side,
+# then the project's own checks and the path groups on each layout
+signoff: final eco-final eco-frozen
 	status=0; \
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF) --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; grep -v '^\[INFO' $(BUILD)/signoff.log; \
+	wait $$eco || status=1; grep -v '^\[INFO' $(ECO_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory -k checks CHECK_LAYOUT=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-path-groups || status=1; \
 	exit $$status
 
 # Continuous integration

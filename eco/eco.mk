@@ -8,7 +8,6 @@ ECO_SIGNOFF   ?= signoff/$(TOP)-$(ECO_NAME).toml
 ECO_RTL_FILES := $(patsubst rtl/flim_engine.sv,rtl/mem_test.sv rtl/flim_engine.sv,$(RTL_FILES))
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(ECO_RTL_FILES))
 ECO_PATCHES   := eco/rtl.patch eco/tb.patch
-ECO_DIRS      := copy place route final
 ECO_BASE_ODB  := $(FINAL_ODB)
 ECO_BASE_DEF  := $(FINAL_DEF)
 ECO_BASE_V    := $(FINAL_DIR)/$(DESIGN_NAME).v
@@ -30,8 +29,11 @@ export ECO_PLACE_DENSITY ?= 0.7
 
 ECO_SETTINGS  := $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_HOLD_MARGIN) $(ECO_LEAF_BUFFER) $(ECO_PLACE_DENSITY)
 
+# Sub-makes of the ECO see none of its stages, so they rebuild nothing of it
+ifndef ECO_SUBMAKE
+
 .PHONY: eco-source eco-synth eco-cones eco-copy eco-place eco-route eco-final eco-layout eco-signoff \
-        ci-eco-bench eco-checks eco-frozen eco-path-groups
+        ci-eco-bench eco-checks eco-frozen eco-path-groups eco-handoff eco-lef-pins-selftest
 
 # Patched copies of the frozen RTL and testbench
 $(ECO_SOURCE)/inputs.sha: FORCE
@@ -49,7 +51,7 @@ eco-source: $(ECO_SOURCE)/patched
 
 # Synthesis of the patched RTL, with release 1.0's script and settings
 eco-synth: eco-source
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD)/unused RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD)/unused RTL_FILES="$(ECO_RTL_FILES)"
 
 # Cones of the new netlist that differ from release 1.0's routed netlist
 $(ECO_BUILD)/cones/inputs.sha: FORCE | eco-synth $(ECO_BASE_ODB)
@@ -138,7 +140,7 @@ $(ECO_FROZEN): $(ECO_FINAL_DEF) $(ECO_BASE_DEF) eco/frozen.py
 eco-frozen: $(ECO_FROZEN)
 
 # Project checks and path groups on the ECO layout, with the patched RTL and models
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) CHECK_LAYOUT=$(ECO_BUILD) \
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 DESIGN_JSON=$(ECO_DESIGN) CHECK_LAYOUT=$(ECO_BUILD) \
   CHECKS_DIR=$(ECO_BUILD)/checks RTL_SOURCES="$(ECO_RTL_FILES)" \
   SIM_MODELS="$(ECO_SOURCE)/tb/models/$(SRAM_CELL).sv $(ECO_SOURCE)/tb/models/sg13g2_slgcp_1.sv" \
   CHECK_SRAM_MODEL=$(ECO_SOURCE)/tb/models/$(SRAM_CELL).sv
@@ -147,12 +149,12 @@ eco-checks: eco-final
 	$(ECO_CHECK_MAKE) -k checks
 
 eco-path-groups: eco-final
-	$(MAKE) --no-print-directory path-groups BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD)/unused
+	$(MAKE) --no-print-directory path-groups ECO_SUBMAKE=1 BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD)/unused
 
 # Sign-off of release 1.1, then the project's checks on the same layout
 eco-signoff: eco-final eco-frozen
 	status=0; \
-	signoff run $(ECO_SIGNOFF) --out $(ECO_BUILD)/signoff || status=1; \
+	signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-path-groups || status=1; \
 	exit $$status
@@ -160,3 +162,25 @@ eco-signoff: eco-final eco-frozen
 # The ECO's testbench runs, lock and mutants, as CI runs them
 ci-eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants --out $(dir $(CI_BUILD))eco_signoff
+
+# Hand-off views of release 1.1, with the pins held to release 1.0's LEF
+ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
+ECO_BASE_LEF    := $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+eco-handoff: eco-final $(ECO_BASE_LEF)
+	$(MAKE) --no-print-directory handoff ECO_SUBMAKE=1 DESIGN_JSON=$(ECO_DESIGN) BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD)/unused \
+	  HANDOFF_FROM=$(ECO_FINAL_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_BUILD)/handoff_work
+	python3 eco/lef_pins_equal.py --reference $(ECO_BASE_LEF) --view $(ECO_HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  --macro $(DESIGN_NAME) --report $(ECO_HANDOFF_DIR)/checks/lef_pins_release_1_0.txt
+
+# The pin comparison must fail on a LEF with one pin renamed
+eco-lef-pins-selftest: $(ECO_BASE_LEF)
+	@mkdir -p $(ECO_BUILD)/selftest
+	sed -e '0,/^  PIN stamp_ready$$/s//  PIN stamp_ready_moved/' -e '0,/^  END stamp_ready$$/s//  END stamp_ready_moved/' \
+	  $(ECO_BASE_LEF) > $(ECO_BUILD)/selftest/renamed_pin.lef
+	@if python3 eco/lef_pins_equal.py --reference $(ECO_BASE_LEF) --view $(ECO_BUILD)/selftest/renamed_pin.lef \
+	  --macro $(DESIGN_NAME) --report $(ECO_BUILD)/selftest/lef_pins.txt; then \
+	  echo "selftest: FAIL lef_pins_equal passed a renamed pin"; exit 1; fi
+	@echo "selftest: PASS lef_pins_equal failed on a renamed pin"
+
+endif

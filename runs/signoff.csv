@@ -15,3 +15,22 @@ flim_engine,setup_slack_ns,0.446897
 flim_engine,synth_cells,27867
 flim_engine,timed_endpoints,24100
 flim_engine,wire_length_um,1.97865e+06
+flim_engine-mem_test,bench_conflict_free_updates_per_cycle,8
+flim_engine-mem_test,bench_frame_end_cycles,8257
+flim_engine-mem_test,bench_mem_test_from_ns,4882.8
+flim_engine-mem_test,bench_mem_test_ready_low_cycles,6153
+flim_engine-mem_test,bench_mem_test_to_ns,58337.1
+flim_engine-mem_test,bench_sustained_updates_per_cycle,6.909
+flim_engine-mem_test,cell_area_um2,630219
+flim_engine-mem_test,core_area_um2,3.55365e+06
+flim_engine-mem_test,die_area_um2,3.64208e+06
+flim_engine-mem_test,excepted_endpoints,2284
+flim_engine-mem_test,exceptions,20
+flim_engine-mem_test,hold_slack_ns,0.100523
+flim_engine-mem_test,max_delays_ns,8.695
+flim_engine-mem_test,period_ns,8.695
+flim_engine-mem_test,power_mw,67.7109
+flim_engine-mem_test,setup_slack_ns,0.419204
+flim_engine-mem_test,synth_cells,28786
+flim_engine-mem_test,timed_endpoints,24680
+flim_engine-mem_test,wire_length_um,2.10666e+06
