@@ -1,105 +1,16 @@
 # flim_engine release 1.1 sign-off: the memory test as a functional ECO on release 1.0
 include = ["signoff/flim_engine.limits.toml", "signoff/flim_engine.sources.toml",
-           "signoff/flim_engine-mem_test.frozen.toml"]
+           "signoff/flim_engine-mem_test.frozen.toml", "signoff/flim_engine-mem_test.common.toml"]
 name = "flim_engine-mem_test"
 design = "$eco/design.json"
 
-# Eight SRAMs and about 33,000 cells
+# Eight SRAMs and about 35,000 cells
 patience = 3
 
-# Build folder of the ECO, for a run on another one
-[vars]
-eco = "build/flim_engine-mem_test"
-power_from = "mem_test_from_ns"
-power_to = "mem_test_to_ns"
-workload = "test=mem_test,seed=21,mem_fault=alias,mem_fault_bank=5,mem_fault_word=300,mem_fault_alias=45"
-
-[files]
-synth = "$eco/synth/flim_engine.v"
-def = "$eco/final/flim_engine.def"
-gds = "$eco/final/flim_engine.gds"
-
 # Power and static drop over one whole memory test, whose eight SRAMs read
-# and write in every cycle. The functional workload is judged with
-# -D workload=test=workload,seed=1 -D power_from=0 -D power_to=1000000000.
+# and write in every cycle. The functional workload on the same layout is
+# judged by flim_engine-mem_test-workload.toml.
 [power]
-workload = "$workload"
-from_ns = "$power_from"
-to_ns = "$power_to"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["$eco/source/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops and stitched into eight chains after placement, the ECO's flops among them"
-
-# Size of the ECO. Cells added come from the cone count and the repairs of
-# the first ECO layout. Nets rerouted were first put at 3,600 from the nets
-# that the copy touches; the router's rerouting of neighbours and the trunk
-# restacks took them to 4,749 (run e2), so the goal holds that figure with
-# a margin.
-[[goal]]
-figure = "cells_added"
-max = 2000
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5000
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "link_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, released through reset_sync in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "link_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset pins bypass reset_sync and clear the flops directly"
-
-# Each domain's view of the other reset
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.release_n", "u_link_reset_sync.release_n"]
-modes = ["func"]
-reason = "synchronized reset of the other domain, seen at this domain's clock edges"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_rst_in_link.q", "u_link_rst_in_core.q"]
-reason = "blocked state of the other side of the output FIFO and the handshake"
-
-# Output FIFO
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo.g_word*.word_q"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-# Register request handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_handshake.request_toggle", "u_handshake.acknowledge_toggle"]
-reason = "request and acknowledge toggles of the register handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_handshake.payload"]
-reason = "request payload, held from launch to acknowledge and taken behind the synchronized request"
+workload = "test=mem_test,seed=21,mem_fault=alias,mem_fault_bank=5,mem_fault_word=300,mem_fault_alias=45"
+from_ns = "mem_test_from_ns"
+to_ns = "mem_test_to_ns"
