@@ -287,7 +287,10 @@ and held. The fixes below are those of the release 1.1 RTL.
      - ``mem_test`` broadcasts ``clear_value`` and ``clear_alternate``, and
        each ``bank_pipeline`` forms ``clear_word`` from them and
        ``eng_clr_addr[0]``.
-     - Placed congestion and the trunk report on the ECO layout (run e1).
+     - The ECO's incremental global route (no overflow beyond release
+       1.0's own, every gcell edge with free tracks), no router marker,
+       and the trunk report with 638 trunk nets and none failing on the
+       ECO layout (run e2).
    * - M6
      - medium
      - The test reads and writes all eight SRAMs in every cycle of its
@@ -296,5 +299,7 @@ and held. The fixes below are those of the release 1.1 RTL.
        and IR drop were signed off.
      - Power and static IR drop are judged on the memory test run as well
        as on the workload.
-     - Sign-off power and static IR drop on the memory test run of the ECO
-       configuration (run e1).
+     - Sign-off power and static IR drop over one whole memory test in the
+       ECO configuration, 67.7 mW and 0.042% (run e2), and on the
+       functional workload of the same layout, 24.8 mW and 0.035%
+       (``flim_engine-mem_test-workload``).

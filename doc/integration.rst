@@ -444,11 +444,17 @@ Power during the test
 Release 1.1 and later.
 
 In most of the test every SRAM reads one word and writes one word in every
-cycle. By the energies of the SRAM's slow Liberty view (29.2 pJ a read,
-35.0 pJ a write) that is about 59 mW of SRAM power for the eight banks at
-115 MHz, about 49 mW averaged over the whole test, and about 72 mW by the
-typical view. The functional workload draws about 4.8 mW of SRAM power, so
-the test, not the workload, sets the block's peak supply current. These are
-estimates from the SRAM's Liberty. The sign-off of release 1.1 judges power
-and static IR drop on the memory test run as well as on the workload, and
-your supply grid must carry that current for the 53.5 us of the test.
+cycle. Sign-off measured the block at the typical corner over one whole
+test (run e2):
+
+======================== ============== ============= ==============
+activity                 block (mW)     SRAMs (mW)    static IR drop
+======================== ============== ============= ==============
+memory test              67.7           51.2          0.042%
+functional workload      24.8           4.8           0.035%
+======================== ============== ============= ==============
+
+By the slow Liberty view's energies (29.2 pJ a read, 35.0 pJ a write) the
+read-and-write elements alone draw about 59 mW of SRAM power. The test, not
+the workload, sets the block's peak supply current, and your supply grid
+must carry it for the 53.5 us of the test.

@@ -1041,9 +1041,9 @@ write-stage and register-file cones, and the select in front of the engine
 ports. Gates left without a load are removed. Every unchanged cell is
 locked in place. The new cells are placed in free rows near their loads,
 the new flops are stitched into the ``core_clk`` scan chains, and the two
-new clock gates are hooked to the clock tree at leaf buffers of their
-region. A net that feeds a clock gate is a trunk net (section Clocking), so
-the net that takes a new gate must then meet the trunk rule. Routing is
+new clock gates are hooked to the nearest clock nets that already feed
+clock gates, so no leaf net turns into a trunk net (section Clocking). The
+two free flops of the unit share a new leaf buffer on such a net. Routing is
 incremental, and the trunk nets are held on their Metal4 and Metal5 stacks
 at double width. The ECO has its own sign-off configuration with the same
 limits, which also holds the pins, the outline and the placement of every
@@ -1059,9 +1059,27 @@ Size
 
 Release 1.1 and later.
 
-The new unit holds 96 flops and two clock gates. The ECO is estimated at
-about 100 flops and 800 to 1,000 cells added with the layout's buffers,
-which is 2.5 to 3% of the planned 32,000 cells, on top of the 33,756 placed
-cells of release 1.0.
+The new unit holds 96 flops and two clock gates. The plan estimated about
+100 flops and 800 to 1,000 cells added, 2.5 to 3% of the planned 32,000
+cells, on top of the 33,756 placed cells of release 1.0. The ECO built in
+run e2 differs from that estimate:
 
-.. figures from run e1
+=============================================== ==========
+figure (run e2)                                 cells
+=============================================== ==========
+new unit, select, clear words and changed cones 1,081
+patch gates in front of kept cones              235
+new registers and clock gates                   98
+clock tree under the new gates, leaf buffer     23
+repair buffers (slew, load, fanout, hold)       497
+antenna diode                                   1
+cells added in the DEF                          1,935
+cells added as sign-off counts them             1,934
+gates of the replaced cones, removed            649
+placed cells of release 1.1                     35,042
+=============================================== ==========
+
+Release 1.1 is 9.5% over the planned 32,000 cells. The estimate counted the
+new unit alone. The layout adds the patch gates, which keep the
+increment of each forwarding loop as routed, and the buffers of the long
+nets from the new unit to the eight banks.

@@ -77,6 +77,95 @@ Figures of the workload and conflict-free runs (sign-off run s4): 6.909
 sustained and 8.000 conflict-free updates a cycle, and a pass of 8,257
 cycles.
 
+Memory test (release 1.1)
+-------------------------
+
+Release 1.1 and later.
+
+The testbench of release 1.1 is a patch to a copy of ``tb/`` (``eco/``).
+Release 1.0's eleven runs pass on the patched RTL with VERSION 0x0110,
+STATUS bit 5 and the registers 0x09 to 0x0B in the register model. The
+config run writes 0x09 with bit 0 clear, which must do nothing, and its
+random writes keep to 0x01 to 0x05. The sign-off command allows twelve
+runs, so one more run, ``mem_test`` (``+test=mem_test +seed=21``), holds
+every case of the memory test.
+
+The SRAM model takes one planted fault a bank, by plusargs for the whole
+run (``+mem_fault=alias +mem_fault_bank=5 +mem_fault_word=300
++mem_fault_alias=45`` in the sign-off run) and planted and removed by the
+testbench between cases:
+
+=========== ================================================================
+fault       behaviour
+=========== ================================================================
+``sa0``     one bit of one word reads 0
+``sa1``     one bit of one word reads 1
+``tf``      one bit cannot rise from 0 to 1
+``tf_fall`` one bit cannot fall from 1 to 0
+``alias``   address A reaches the cells of word W for reads and writes, so
+            A's own cells are never reached
+=========== ================================================================
+
+The model finds its bank from the instance path, on the RTL and on the
+netlists, and stops with a fatal error for a fault that matches no model
+or two, or for a value out of range. The testbench predicts the status,
+MEM_TEST_FAIL and the length from a march of its own over a model memory
+with the same fault, which agrees with the reference model's table
+(section Memory test of the models page). The length is measured at the
+port: ``stamp_ready`` is low for exactly 6,153 core cycles for a request
+to an idle block.
+
+========================================== ==================================================
+case                                       checked
+========================================== ==================================================
+whole test with the plusarg fault          status 0x2006, MEM_TEST_FAIL 0x1A2D, 6,153 cycles;
+                                           a request after the mismatch and one in the last
+                                           running cycle are ignored; a link reset of the
+                                           minimum length in mid-test leaves the test running
+clean memory after same-word traffic (M3)  0x0002, read in the first cycle after the test, a
+                                           request while running ignored, the next frame
+                                           bit-exact (histograms cleared)
+request in the first cycle after a test    taken, the next test starts
+refusals at once (M1)                      frame open, frame end waiting, pass running, start
+                                           held, frame opened by a held start, reset clear
+                                           running: 0x0008 each
+frame-end beat in the request's cycle (M1) refused in step 2, frame bit-exact, no pass under
+                                           the test
+frame-start beat 2, 1 and 0 cycles before  refused at once, in step 2 and in step 2 with the
+the request and 1 after (M1)               frame bit-exact; one after: the test runs
+refusal after a pass, taken request after  0x0008, not 0x0002 or 0x000A; bit 3 clear while
+a refusal (M2)                             the next test runs
+each fault kind                            bank, word and step as the reference, then a core
+                                           reset of the minimum length clears the status
+faults at word 0 and word 511 (M4)         found by elements 1 and 2 at word 0 and by element
+                                           3 at word 511, after its gap cycle
+two banks failing                          lowest bank of the first failing compare recorded
+========================================== ==================================================
+
+A request while a test is pending cannot be made from the ports: the
+pending step lasts about ten cycles, and a second write through the link
+handshake cannot arrive that soon. A start held without a pass that waits
+or runs cannot occur. A refusal at once and one in step 2 after a frame end
+look the same at the ports, since ``stamp_ready`` is low in both. No single
+cell fault is found first by element 5 at word 0; that boundary is covered
+by the clean run, and a mutant without the gap there is caught.
+
+Thirty mutants of the new logic, made by hand on the patched RTL, were run
+through the patched testbench. Every one that changes the ports was caught.
+Two survive that no port can show: holding the engine off while the test
+runs, and the pass-running term of the refusal, which ``pass_request``
+already covers, since it stays high until the pass ends. In the ECO's sign-off configuration
+(run e2) the mutant bars pass with 90% of mutants caught over all modules
+and 95% in control logic, and the lines and branches covered are 100% and
+99.8%.
+
+Release 1.1 is an ECO on the routed database, so its netlist is checked
+three times. The cone comparison proves every reused net and every patch
+gate with a combinational miter before it is used, and it dropped 11
+candidates that simulation had accepted. The netlist after placement is
+proved equal to the patched RTL, and sign-off proves the final netlist
+again (equiv and rtl).
+
 Coverage and mutants
 --------------------
 
@@ -156,3 +245,9 @@ check                     what it holds
 ``check-selftest``        each of the above fails on its bad input in
                           ``tests/cases``
 ========================= ====================================================
+
+``make eco-checks`` runs every check above on the layout of release 1.1,
+with the patched RTL and models (run e2: all pass). ``make eco-handoff``
+also holds the pins of release 1.1's LEF to release 1.0's, shape by shape,
+and ``make eco-lef-pins-selftest`` shows that comparison failing on a LEF
+with one pin renamed.
