@@ -109,6 +109,26 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - 612,649 + 1,205,201 SRAM
      - 33,756 placed
+   * - e1
+     - 3873de8 (memory test ECO on s4's database)
+     - sign-off FAIL (parasitics, frozen, power, ir, goals, record)
+     - +0.375 (flow, extracted)
+     - 0.000
+     - +0.087 (flow, fast corner)
+     - none beyond release 1.0's
+     - 0
+     - 630,219 + 1,205,201 SRAM
+     - 35,042 placed
+   * - e2
+     - 855f842 (escaped names, frozen from the DEF)
+     - sign-off PASS, project checks PASS
+     - +0.419
+     - 0.000
+     - +0.101
+     - none beyond release 1.0's
+     - 0
+     - 630,219 + 1,205,201 SRAM
+     - 35,042 placed
 
 Records
 -------
@@ -129,3 +149,7 @@ Records
   hand-off package and the release bars.
 * ``signoff.csv``: the main figures of c3, written by the sign-off
   command's ``--record``.
+* ``e1_memory_test_eco.rst``: the first sign-off of the memory test ECO,
+  its failures and their fixes.
+* ``e2_memory_test_signoff.rst``: the ECO signed off, its size against the
+  plan, timing, clocks and power on the memory test and the workload.
