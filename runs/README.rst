@@ -129,6 +129,16 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - 630,219 + 1,205,201 SRAM
      - 35,042 placed
+   * - s5
+     - 00aa9a4 (clean clone, release 1.1 and release 1.0 rebuilt)
+     - sign-off PASS for both, release bars and hand-off of 1.1 PASS
+     - +0.419 (1.1), +0.447 (1.0)
+     - 0.000
+     - +0.101 (1.1), +0.102 (1.0)
+     - none beyond release 1.0's
+     - 0
+     - 630,219 + 1,205,201 SRAM (1.1)
+     - 35,042 placed (1.1), 33,756 (1.0)
 
 Records
 -------
@@ -153,3 +163,5 @@ Records
   its failures and their fixes.
 * ``e2_memory_test_signoff.rst``: the ECO signed off, its size against the
   plan, timing, clocks and power on the memory test and the workload.
+* ``s5_release_1_1.rst``: release 1.1 from a clean clone, with release 1.0
+  rebuilt beside it.
