@@ -1,6 +1,13 @@
 # flim_engine functional mode
 
+# The core period is 8.695 ns unless a configuration or a layout build
+# passes CORE_PERIOD_NS, as the 125 MHz grade does with 8.000 ns.
 set core_period 8.695
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set core_period $::env(CORE_PERIOD_NS)
+} elseif {[info exists ::CORE_PERIOD_NS] && $::CORE_PERIOD_NS ne ""} {
+    set core_period $::CORE_PERIOD_NS
+}
 set link_period 20.0
 
 # Core clock from the TDC reference PLL

@@ -66,7 +66,7 @@ eco-cones: $(ECO_EDITS)
 # Layout stages on the routed database, each saving its own
 define eco_stage
 $(ECO_BUILD)/$(1)/inputs.sha: FORCE | $(2) $(3)
-	$$(call input_hash,$(2) $(3) eco/$(1).tcl flow/common.tcl flow/scan.tcl $(PNR_HOOKS) $(SDC_INPUTS),$(ECO_SETTINGS))
+	$$(call input_hash,$(2) $(3) eco/$(1).tcl flow/common.tcl flow/hooks.tcl flow/scan.tcl $(PNR_HOOKS) $(SDC_INPUTS),$(ECO_SETTINGS))
 
 $(ECO_BUILD)/$(1)/$(DESIGN_NAME).odb: $(ECO_BUILD)/$(1)/inputs.sha
 	$$(call run_eco_stage,$(1),$(ECO_BUILD)/$(1),$(4))
@@ -91,7 +91,7 @@ eco-route: $(ECO_BUILD)/route/$(DESIGN_NAME).odb
 
 # Fill, netlist, parasitics and views with release 1.0's final stage
 $(ECO_FINAL_DIR)/inputs.sha: FORCE | $(ECO_BUILD)/route/$(DESIGN_NAME).odb
-	$(call input_hash,$(ECO_BUILD)/route/$(DESIGN_NAME).odb $(SDC_INPUTS) flow/final.tcl flow/common.tcl $(PNR_HOOKS),$(FINAL_SETTINGS))
+	$(call input_hash,$(ECO_BUILD)/route/$(DESIGN_NAME).odb $(SDC_INPUTS) flow/final.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS),$(FINAL_SETTINGS))
 
 $(ECO_FINAL_ODB): $(ECO_FINAL_DIR)/inputs.sha
 	$(call run_stage,final,$(ECO_FINAL_DIR),ECO_ODB=$(ECO_BUILD)/route/$(DESIGN_NAME).odb)

@@ -696,3 +696,6 @@ proc report_clock_sinks {stage} {
     }
     close $file
 }
+
+# Steps that a build adds to the stages
+source flow/hooks.tcl

@@ -50,10 +50,15 @@ proc rule_trunks {} {
 rule_trunks
 
 # Delay the SRAM clock pins to the flops' mean arrival
-# The builder clocks the SRAMs ahead of the flops. A lead costs hold at the
-# SRAM inputs and skew, so buffers go in front of each SRAM clock pin until
-# the lead at the slow corner is within the target. The flops' mean moves a
-# little with each buffer, so the pins are balanced again from a new mean.
+# The builder clocks the SRAMs ahead of the flops. An early SRAM clock
+# captures the SRAM inputs earlier, which adds hold margin there, and it
+# costs setup on the paths into the SRAM inputs and adds to the skew. The
+# specification holds the lead to 0.1 ns for the skew, so buffers go in front
+# of each SRAM clock pin until the lead at the slow corner is within the
+# target. The flops' mean moves a little with each buffer, so the pins are
+# balanced again from a new mean. With SRAM_CLOCK_SCHEME set to lead (the
+# 125 MHz grade), each SRAM clock pin instead leads its own read-data flops
+# by a planned offset, by the script that SRAM_LEAD_TCL names.
 proc flop_mean_arrival {} {
     set arrivals {}
     foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
@@ -66,6 +71,9 @@ proc flop_mean_arrival {} {
 
 read_propagated_sdc
 estimate_parasitics -placement
+if {$::env(SRAM_CLOCK_SCHEME) eq "lead"} {
+    source $::env(SRAM_LEAD_TCL)
+} else {
 set sram_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(SRAM_MASTER)"] -filter "is_clock"] {
     # Skip the tied BIST clock pins
@@ -96,6 +104,7 @@ foreach name $sram_clock_pins {
               [expr {$flop_mean - [clock_edge_arrival [get_pins $name] max]}]]
 }
 puts "cts: $delay_buffers buffers in front of [llength $sram_clock_pins] SRAM clock pins"
+}
 
 # List the trunk nets, those that the delay buffers made included
 set trunk_names [rule_trunks]
@@ -112,6 +121,7 @@ estimate_parasitics -placement
 report_clock_sinks cts_tree
 report_corners cts_tree
 
+run_hook cts_repair
 repair_design -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_limits

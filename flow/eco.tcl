@@ -42,6 +42,7 @@ if {$misses > 0 || $::env(ECO_ALWAYS_REPAIR)} {
     }
 
     global_route -start_incremental
+    run_hook eco_repair
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
     repair_limits
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)

@@ -29,15 +29,18 @@ FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 FINAL_SPEF = $(FINAL_DIR)/$(DESIGN_NAME).spef
 VIEW_LIBS_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
+# The core period that the constraints take, for every stage that reads them
+SDC_SETTINGS = CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 KIT_SETTINGS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(LAYER_RC) $(DONT_USE_CELLS)
 LAYER_SETTINGS = $(SIGNAL_LAYERS) $(TRUNK_LAYERS) $(LAYER_ADJUSTMENTS)
 LIMIT_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN)
 CTS_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(CTS_ARGS) $(CTS_SKEW_BOUND) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_BUFFER) \
-  $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION)
-ROUTE_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION) \
+  $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION) $(SDC_SETTINGS) \
+  $(SRAM_CLOCK_SCHEME) $(if $(filter lead,$(SRAM_CLOCK_SCHEME)),$(SRAM_CLOCK_OFFSET))
+ROUTE_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION) $(SDC_SETTINGS) \
   $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(ROUTE_SETUP_GATE) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(ROUTE_ROUNDS)
 ECO_SETTINGS = $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_HOLD_MARGIN) $(ECO_ALWAYS_REPAIR)
-FINAL_SETTINGS = $(KIT_SETTINGS) $(RCX_RULES) $(FILL_CELLS)
+FINAL_SETTINGS = $(KIT_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(SDC_SETTINGS)
 
 # Run a layout stage with its input database, keeping its log
 define run_stage
@@ -76,7 +79,7 @@ $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/plan.tcl $(LAYOUT_NETLIST) flow/floorplan.tcl
 	  $(PNR) -exit flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || (tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl flow/ties.tcl flow/settings.mk $(PNR_HOOKS)
+$(PLACE_ODB): $(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl flow/ties.tcl flow/hooks.tcl flow/settings.mk $(PNR_HOOKS) $(STAGE_EXTRA_TCL)
 	mkdir -p $(@D)
 	FLOORPLAN_ODB=$< STAGE_DIR=$(PLACE_DIR) \
 	  $(PNR) -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
@@ -97,28 +100,28 @@ SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/grade/*.tcl)
 
 # Clock trees, then setup and hold repair with the trees
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_ODB) $(TRUNK_NDR)
-	$(call input_hash,$(PLACE_ODB) $(TRUNK_NDR) $(SDC_INPUTS) flow/cts.tcl flow/common.tcl $(PNR_HOOKS),$(CTS_SETTINGS))
+	$(call input_hash,$(PLACE_ODB) $(TRUNK_NDR) $(SDC_INPUTS) flow/cts.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL) $(CTS_EXTRA_INPUTS),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
 	$(call run_stage,cts,$(CTS_DIR),PLACED_ODB=$(PLACE_ODB))
 
 # Global route, antenna repair and detailed route
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_ODB)
-	$(call input_hash,$(CTS_ODB) $(SDC_INPUTS) flow/route.tcl flow/common.tcl $(PNR_HOOKS),$(ROUTE_SETTINGS))
+	$(call input_hash,$(CTS_ODB) $(SDC_INPUTS) flow/route.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL),$(ROUTE_SETTINGS))
 
 $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,route,$(ROUTE_DIR),CTS_ODB=$(CTS_ODB))
 
 # Scripted ECO on the routed database for the last violations
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_ODB)
-	$(call input_hash,$(ROUTE_ODB) $(SDC_INPUTS) flow/eco.tcl flow/common.tcl $(PNR_HOOKS),$(ECO_SETTINGS))
+	$(call input_hash,$(ROUTE_ODB) $(SDC_INPUTS) flow/eco.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha
 	$(call run_stage,eco,$(ECO_DIR),ROUTED_ODB=$(ROUTE_ODB))
 
 # Fill, final database, netlist, parasitics and constraints
 $(FINAL_DIR)/inputs.sha: FORCE | $(ECO_ODB)
-	$(call input_hash,$(ECO_ODB) $(SDC_INPUTS) flow/final.tcl flow/common.tcl $(PNR_HOOKS),$(FINAL_SETTINGS))
+	$(call input_hash,$(ECO_ODB) $(SDC_INPUTS) flow/final.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL),$(FINAL_SETTINGS))
 
 $(FINAL_ODB): $(FINAL_DIR)/inputs.sha
 	$(call run_stage,final,$(FINAL_DIR),ECO_ODB=$(ECO_ODB))

@@ -5,6 +5,7 @@ set design $::env(DESIGN_NAME)
 file mkdir $stage_dir
 set_thread_count $::env(FLOW_THREADS)
 source $::env(PNR_HOOKS)
+source flow/hooks.tcl
 
 # Read the kit at the slow and fast corners
 define_corners slow fast
@@ -74,6 +75,7 @@ global_connect
 # Place for timing
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
+run_hook place_global
 report_stage global_place
 write_db $stage_dir/${design}_global.odb
 
@@ -91,6 +93,7 @@ estimate_parasitics -placement
 report_stage repair_design
 
 # Repair setup at the slow corner
+run_hook place_repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement

@@ -31,6 +31,7 @@ report_corners global_route
 
 # Repair on the global routes
 global_route -start_incremental
+run_hook route_repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_limits
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)

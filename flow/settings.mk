@@ -6,6 +6,11 @@ export FLOW_BUILD ?= build/$(DESIGN_NAME)
 export LAYOUT_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE ?= constraints/func.sdc
 export FLOW_THREADS ?= 8
+# Core period of the functional constraints; empty keeps the constraints' own
+# 8.695 ns
+export CORE_PERIOD_NS ?=
+# Script of a build's own steps at the stages' hook points (flow/hooks.tcl)
+export STAGE_EXTRA_TCL ?=
 
 # Kit views
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -83,6 +88,12 @@ export TRUNK_LAYERS = Metal4-Metal5
 export CLOCK_ROOT_BUFFER = sg13g2_buf_16
 export SRAM_CLOCK_BUFFER = sg13g2_buf_2
 export SRAM_CLOCK_LEAD = 0.05
+# SRAM clock pins balanced with the flops (balance), or each leading its own
+# read-data flops by SRAM_CLOCK_OFFSET ns at the slow corner (lead), by the
+# script SRAM_LEAD_TCL
+export SRAM_CLOCK_SCHEME ?= balance
+export SRAM_CLOCK_OFFSET ?= 0.3
+export SRAM_LEAD_TCL ?= flow/sram_lead.tcl
 export HOLD_MARGIN = 0.1
 # Sign-off extracts the slow corner at 1.12 times the nominal wire RC
 export SLEW_MARGIN = 15
