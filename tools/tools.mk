@@ -66,6 +66,15 @@ EQUIV_CMD = python3 tools/eqcheck_run.py \
 EQUIV_SETTINGS = $(TOOL_VERSIONS) $(EQUIV_CMD)
 EQUIV_SCRIPTS  = tools/eqcheck_run.py
 
+# Proof of the ECO's reused nets and patch gates
+CONE_PROOF_WALL_S ?= 600
+
+CONE_PROOF_CMD = python3 tools/eqcheck_cones.py --equiv "$(EQUIV)" \
+  --threads $(EQUIV_THREADS) --wall $(CONE_PROOF_WALL_S)
+
+CONE_PROOF_SETTINGS = $(TOOL_VERSIONS) $(CONE_PROOF_CMD)
+CONE_PROOF_SCRIPTS  = tools/eqcheck_cones.py
+
 # Simulation
 SIM_SEED ?= 1
 
