@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import os
 import re
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -21,7 +22,6 @@ CLOCK_PINS = {"CLK", "A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}
 SCAN_PINS = {"SCD", "SCE"}
 INSERTED_PORTS = re.compile(r"^scan_out\[")
 PREFIX = "eco_"
-ABC = os.environ.get("ABC", "yosys-abc")
 LEAF_BITS = {}
 
 
@@ -344,103 +344,119 @@ def roots_of(netlist):
     return roots
 
 
-# Miter of every match and patch, proved by the open logic optimizer
-def miter_failures(old, old_sim, new, new_sim, old_roots, new_roots, checks, scratch):
-    os.makedirs(scratch, exist_ok=True)
-    lines = []
-    emitted = set()
-    inputs = set()
-    tables = {}
+# Both sides of every match and patch as gate modules over the same leaves
+class ConeModule:
+    def __init__(self, letter):
+        self.letter = letter
+        self.wires = {}
+        self.cells = []
+        self.outputs = []
 
-    def truth_rows(master, pin, names):
-        key = (master, pin, tuple(names))
-        if key not in tables:
-            function = new_sim.function(master, pin)
-            rows = []
-            for code in range(1 << len(names)):
-                values = {name: (code >> index) & 1 for index, name in enumerate(names)}
-                if function(values) & 1:
-                    rows.append("".join(str((code >> index) & 1) for index in range(len(names))))
-            tables[key] = rows
-        return tables[key]
-
-    def emit(netlist, sim, tag, net):
+    def net(self, netlist, sim, tag, net):
         stack = [net]
         while stack:
             current = stack.pop()
-            name = f"{tag}{current}"
-            if name in emitted:
+            if (tag, current) in self.wires:
                 continue
-            emitted.add(name)
             source = sim.source_key(current)
             if source[0] == "leaf":
-                leaf = f"leaf{LEAF_BITS[source[1]]}"
-                inputs.add(leaf)
-                lines.append(f".names {leaf} {name}\n1 1")
-            elif source[0] in ("const", "undriven"):
-                lines.append(f".names {name}" + ("\n1" if source[0] == "const" and source[1] else ""))
+                self.wires[(tag, current)] = f"leaf{LEAF_BITS[source[1]]}"
+            elif source[0] == "const":
+                self.wires[(tag, current)] = "1'b1" if source[1] else "1'b0"
+            elif source[0] == "undriven":
+                self.wires[(tag, current)] = "1'b0"
             else:
                 master, pins = netlist.instances[source[1]]
-                names = [p for p in pins if sim.is_input(master, p)]
-                rows = truth_rows(master, source[2], names)
-                body = "\n".join(f"{row} 1" for row in rows)
-                lines.append(f".names {' '.join(tag + pins[p] for p in names)} {name}" + ("\n" + body if body else ""))
-                stack.extend(pins[p] for p in names)
+                wire = f"{self.letter}{len(self.cells)}"
+                self.wires[(tag, current)] = wire
+                inputs = [(pin, (tag, pins[pin])) for pin in pins if sim.is_input(master, pin)]
+                self.cells.append((master, source[2], wire, inputs))
+                stack.extend(input_net for _, (_, input_net) in inputs)
+        return self.wires[(tag, net)]
 
-    outputs = []
-    for index, check in enumerate(checks):
-        output = f"check{index}"
+    def gate(self, master, output, inputs):
+        wire = f"{self.letter}{len(self.cells)}"
+        self.cells.append((master, output, wire, inputs))
+        return wire
+
+    def write(self, path, leaves):
+        outputs = [f"check{index}" for index in range(len(self.outputs))]
+        with open(path, "w") as handle:
+            handle.write(f"module cones ({', '.join(leaves + outputs)});\n")
+            for leaf in leaves:
+                handle.write(f"  input {leaf};\n")
+            for output in outputs:
+                handle.write(f"  output {output};\n")
+            for _, _, wire, _ in self.cells:
+                handle.write(f"  wire {wire};\n")
+            for master, pin, wire, inputs in self.cells:
+                connections = [f".{name}({self.wires[key] if isinstance(key, tuple) else key})"
+                               for name, key in inputs]
+                connections.append(f".{pin}({wire})")
+                handle.write(f"  {master} u_{wire} ({', '.join(connections)});\n")
+            for output, wire in zip(outputs, self.outputs):
+                handle.write(f"  assign {output} = {wire};\n")
+            handle.write("endmodule\n")
+
+
+# Prove each check: the new netlist's net against the routed net, or the
+# new root against its patch gate over the routed root
+def proof_failures(old, old_sim, new, new_sim, new_roots, checks, prover, liberty, scratch):
+    os.makedirs(scratch, exist_ok=True)
+    reference = ConeModule("r")
+    implementation = ConeModule("e")
+    for check in checks:
         if check[0] == "match":
-            _, item, new_net, old_net = check
-            emit(new, new_sim, "n:", new_net)
-            emit(old, old_sim, "o:", old_net)
-            lines.append(f".names n:{new_net} o:{old_net} {output}\n10 1\n01 1")
+            _, _, new_net, old_net = check
+            reference.outputs.append(reference.net(new, new_sim, "n", new_net))
+            implementation.outputs.append(implementation.net(old, old_sim, "o", old_net))
         else:
-            _, item, key, term, inverted, form = check
-            root_net = new_roots[key][2]
-            old_net = old_roots[key][2]
-            emit(new, new_sim, "n:", root_net)
-            emit(new, new_sim, "n:", term)
-            emit(old, old_sim, "o:", old_net)
-            term_bit = "0" if inverted else "1"
-            if form == "or":
-                # impl = old | term, output 1 where impl differs from the root
-                lines.append(f".names o:{old_net} n:{term} impl{index}\n1- 1\n-{term_bit} 1")
-            else:
-                lines.append(f".names o:{old_net} n:{term} impl{index}\n1{term_bit} 1")
-            lines.append(f".names impl{index} n:{root_net} {output}\n10 1\n01 1")
-        outputs.append(output)
+            _, _, key, master, pins, output = check
+            reference.outputs.append(reference.net(new, new_sim, "n", new_roots[key][2]))
+            inputs = []
+            for pin, (side, net) in sorted(pins.items()):
+                if side == "routed":
+                    inputs.append((pin, implementation.net(old, old_sim, "o", net)))
+                else:
+                    inputs.append((pin, implementation.net(new, new_sim, "n", net)))
+            implementation.outputs.append(implementation.gate(master, output, inputs))
 
-    path = os.path.join(scratch, "miter.blif")
-    with open(path, "w") as handle:
-        handle.write(".model miter\n")
-        handle.write(".inputs " + " ".join(sorted(inputs)) + "\n")
-        handle.write(".outputs " + " ".join(outputs) + "\n")
-        handle.write("\n".join(lines) + "\n.end\n")
-    proof = os.path.join(scratch, "miter.aig")
-    if os.path.exists(proof):
-        os.remove(proof)
-    command = [ABC, "-c", f"read_blif {path}; strash; fraig -C 20000; write_aiger {proof}"]
-    result = subprocess.run(command, capture_output=True, text=True)
-    with open(os.path.join(scratch, "abc.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    if result.returncode != 0 or not os.path.exists(proof):
-        sys.exit(f"cones: the miter proof did not run, see {scratch}/abc.log")
+    leaves = sorted({wire for module in (reference, implementation) for wire in module.wires.values()
+                     if wire.startswith("leaf")}, key=lambda name: int(name[4:]))
+    reference_path = os.path.join(scratch, "reference.v")
+    implementation_path = os.path.join(scratch, "implementation.v")
+    reference.write(reference_path, leaves)
+    implementation.write(implementation_path, leaves)
+    print(f"cones: proving {len(checks)} checks over {len(leaves)} leaves, "
+          f"{len(reference.cells)} and {len(implementation.cells)} cells", flush=True)
 
-    # Read the output literals of the proved miter: zero is proved
-    with open(proof, "rb") as handle:
-        header = handle.readline().split()
-        if header[0] != b"aig":
-            sys.exit("cones: the proof wrote no AIGER file")
-        latches = int(header[3])
-        count = int(header[4])
-        for _ in range(latches):
-            handle.readline()
-        literals = [int(handle.readline()) for _ in range(count)]
-    if count != len(checks):
-        sys.exit(f"cones: the proof kept {count} of {len(checks)} outputs")
-    return [(checks[index][0], checks[index][1]) for index, literal in enumerate(literals) if literal != 0]
-
+    # Exit 0 proves every check, and exit 1 lists the outputs that differ
+    result = os.path.join(scratch, "differ.txt")
+    if os.path.exists(result):
+        os.remove(result)
+    command = shlex.split(prover) + ["--reference", reference_path, "--implementation", implementation_path,
+                                     "--top", "cones", "--outputs", str(len(checks)), "--result", result,
+                                     "--out", os.path.join(scratch, "run")]
+    for path in liberty:
+        command += ["--liberty", path]
+    try:
+        status = subprocess.call(command)
+    except OSError as error:
+        sys.exit(f"cones: the proof did not start: {error}")
+    if status == 0:
+        return []
+    if status != 1 or not os.path.exists(result):
+        sys.exit(f"cones: the proof gave no answer (exit {status})")
+    failed = []
+    for line in open(result):
+        match = re.fullmatch(r"check(\d+)", line.strip())
+        if not match or int(match.group(1)) >= len(checks):
+            sys.exit(f"cones: the proof named an unknown output: {line.strip()}")
+        check = checks[int(match.group(1))]
+        failed.append((check[0], check[1]))
+    if not failed:
+        sys.exit("cones: the proof failed and named no output")
+    return failed
 
 
 def read_def_places(path):
@@ -474,7 +490,8 @@ def main():
     parser.add_argument("--liberty", required=True, action="append")
     parser.add_argument("--tcl", required=True, help="edit script to write")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--scratch", required=True, help="folder for the miter and its proof")
+    parser.add_argument("--prover", required=True, help="command that proves two gate modules equal")
+    parser.add_argument("--scratch", required=True, help="folder for the proof")
     args = parser.parse_args()
 
     liberty = {}
@@ -683,15 +700,15 @@ def main():
                     map_net(net)
         return copied, order, net_map, hooks, patches, used_matches
 
-    # Prove the plan's matches and patches with a combinational miter
+    # Prove the plan's matches and patches
     def prove(patches, used_matches):
         checks = []
         for cell, (master, pins, output, output_net, key, term, inverted, form) in patches.items():
-            checks.append(("patch", (key, term, inverted), key, term, inverted, form))
+            checks.append(("patch", (key, term, inverted), key, master, pins, output))
         for new_net, old_net in sorted(used_matches):
             checks.append(("match", (new_net, old_net), new_net, old_net))
-        failed = miter_failures(old, old_sim, new, new_sim, old_roots, new_roots, checks, args.scratch)
-        return failed
+        return proof_failures(old, old_sim, new, new_sim, new_roots, checks, args.prover,
+                              args.liberty, args.scratch)
 
     for attempt in range(1, 7):
         copied, order, net_map, hooks, patches, used_matches = make_plan()

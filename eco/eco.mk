@@ -33,7 +33,7 @@ ECO_SETTINGS  := $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_HOLD_MARGIN) $(ECO_LEAF_BU
 ifndef ECO_SUBMAKE
 
 .PHONY: eco-source eco-synth eco-cones eco-copy eco-place eco-route eco-final eco-layout eco-signoff \
-        ci-eco-bench eco-checks eco-frozen eco-path-groups eco-handoff eco-lef-pins-selftest
+        ci-eco-bench eco-checks eco-frozen eco-path-groups eco-handoff eco-lef-pins-selftest eco-cones-selftest
 
 # Patched copies of the frozen RTL and testbench
 $(ECO_SOURCE)/inputs.sha: FORCE
@@ -55,13 +55,35 @@ eco-synth: eco-source
 
 # Cones of the new netlist that differ from release 1.0's routed netlist
 $(ECO_BUILD)/cones/inputs.sha: FORCE | eco-synth $(ECO_BASE_ODB)
-	$(call input_hash,$(ECO_NETLIST) $(ECO_BASE_V) $(ECO_BASE_DEF) eco/cones.py $(CELL_LIB_SLOW),)
+	$(call input_hash,$(ECO_NETLIST) $(ECO_BASE_V) $(ECO_BASE_DEF) eco/cones.py $(CONE_PROOF_SCRIPTS) $(CELL_LIB_SLOW),$(CONE_PROOF_SETTINGS))
 
 $(ECO_EDITS): $(ECO_BUILD)/cones/inputs.sha
 	python3 eco/cones.py --old $(ECO_BASE_V) --old-def $(ECO_BASE_DEF) --new $(ECO_NETLIST) \
-	  --liberty $(CELL_LIB_SLOW) --tcl $@ --report $(ECO_BUILD)/cones/report.txt --scratch $(ECO_BUILD)/cones/proof
+	  --liberty $(CELL_LIB_SLOW) --tcl $@ --report $(ECO_BUILD)/cones/report.txt \
+	  --prover '$(CONE_PROOF_CMD)' --scratch $(ECO_BUILD)/cones/proof
 
 eco-cones: $(ECO_EDITS)
+
+# The cone proof must name exactly the first and last check once their
+# routed nets are swapped
+ECO_CONE_PROOF := $(ECO_BUILD)/cones/proof
+ECO_CONE_TEST  := $(ECO_BUILD)/selftest/cones
+
+eco-cones-selftest: $(ECO_EDITS)
+	@mkdir -p $(ECO_CONE_TEST)
+	@outputs=$$(grep -c '^  assign check' $(ECO_CONE_PROOF)/implementation.v); last=check$$((outputs - 1)); \
+	  first_net=$$(sed -n 's/^  assign check0 = \(.*\);$$/\1/p' $(ECO_CONE_PROOF)/implementation.v); \
+	  last_net=$$(sed -n "s/^  assign $$last = \(.*\);$$/\1/p" $(ECO_CONE_PROOF)/implementation.v); \
+	  sed -e "s/^  assign check0 = .*;$$/  assign check0 = $$last_net;/" -e "s/^  assign $$last = .*;$$/  assign $$last = $$first_net;/" \
+	    $(ECO_CONE_PROOF)/implementation.v > $(ECO_CONE_TEST)/swapped.v; \
+	  status=0; \
+	  $(CONE_PROOF_CMD) --reference $(ECO_CONE_PROOF)/reference.v --implementation $(ECO_CONE_TEST)/swapped.v \
+	    --top cones --outputs $$outputs --liberty $(CELL_LIB_SLOW) --result $(ECO_CONE_TEST)/differ.txt \
+	    --out $(ECO_CONE_TEST)/run || status=$$?; \
+	  named=$$(sort $(ECO_CONE_TEST)/differ.txt 2>/dev/null | tr '\n' ' '); \
+	  if [ $$status -ne 1 ] || [ "$$named" != "check0 $$last " ]; then \
+	    echo "selftest: FAIL the cone proof gave exit $$status and named: $$named"; exit 1; fi; \
+	  echo "selftest: PASS the cone proof named check0 and $$last, whose routed nets were swapped"
 
 # Layout stages on the routed database, each saving its own
 define eco_stage
