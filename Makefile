@@ -36,7 +36,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call input_hash,$(RTL_FILES) $(FUNC_SDC) $(wildcard $(SYNTH_SDC_DIR)/sdc.tcl) $(SYNTH_SCRIPTS) $(SYNTH_LIBS) $(SYNTH_LEFS),$(SYNTH_SETTINGS))
+	$(call input_hash,$(RTL_FILES) $(FUNC_SDC) $(wildcard $(SYNTH_SDC_DIR)/sdc.tcl) $(SYNTH_SCRIPTS) $(SYNTH_LIBS) $(SYNTH_LEFS),$(SYNTH_SETTINGS) CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: QUEUE_DEPTH $(QUEUE_DEPTH), log in $(SYNTH_DIR)/synth.log"
@@ -93,6 +93,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/path_groups.mk
 include eco/eco.mk
+include grade125/grade125.mk
 
 # Sign-off
 early: $(PLACED_DEF)
