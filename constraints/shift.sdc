@@ -50,21 +50,29 @@ set_input_delay {*}$link_outside -min 0.0 $link_inputs
 set_output_delay {*}$link_outside -max 10.0 $link_outputs
 set_output_delay {*}$link_outside -min 0.0 $link_outputs
 
+# Functional core period, 8.695 ns unless CORE_PERIOD_NS gives the grade's
+set core_period 8.695
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set core_period $::env(CORE_PERIOD_NS)
+} elseif {[info exists ::CORE_PERIOD_NS] && $::CORE_PERIOD_NS ne ""} {
+    set core_period $::CORE_PERIOD_NS
+}
+
 # Resets
 # In test mode both resets bypass reset_sync and clear the flops directly.
 # Bound them to the functional core_clk period and drop the removal check,
 # because the test program changes a reset only away from the shift clock
 # edges.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports link_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
 # Crossings between core_clk and link_clk
 # No chain mixes clocks, and the functional crossings are still asynchronous,
 # so bound each path to the functional core_clk period without clock latency
 # and drop its hold check. Clock groups would remove the bound.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]

@@ -78,6 +78,61 @@ grade-feed-points: grade-final
 grade-early: grade-place
 	signoff run $(GRADE_SIGNOFF) --early $(GRADE_BUILD)/place/$(TOP).def --out $(GRADE_BUILD)/early
 
+# Sign-off configurations of the grade: the whole workload, then one whole
+# memory test and the sustained traffic of the workload, for power and drop
+GRADE_POWER_SIGNOFFS ?= signoff/$(TOP)-$(GRADE_NAME)-mem_test.toml signoff/$(TOP)-$(GRADE_NAME)-traffic.toml
+GRADE_SIGNOFF_FLAGS ?=
+
+.PHONY: grade-signoff grade-power grade-checks grade-path-groups grade-handoff
+
+grade-signoff: grade-final
+	signoff run $(GRADE_SIGNOFF) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff
+
+grade-power: grade-final
+	status=0; for config in $(GRADE_POWER_SIGNOFFS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only power,ir --out $(GRADE_BUILD)/$$name > $(GRADE_BUILD)/$$name.log 2>&1 || status=1; \
+	  grep -v '^\[INFO' $(GRADE_BUILD)/$$name.log | tail -n 3; \
+	done; exit $$status
+
+# Project checks of the grade's layout, with the patched RTL and models
+GRADE_CHECK_MAKE = $(GRADE_MAKE) CHECK_LAYOUT=$(GRADE_BUILD) CHECKS_DIR=$(GRADE_BUILD)/checks \
+  RTL_SOURCES="$(GRADE_RTL_FILES)" \
+  SIM_MODELS="$(GRADE_SOURCE)/tb/models/$(SRAM_CELL).sv $(GRADE_SOURCE)/tb/models/sg13g2_slgcp_1.sv" \
+  CHECK_SRAM_MODEL=$(GRADE_SOURCE)/tb/models/$(SRAM_CELL).sv
+
+grade-checks: grade-final
+	status=0; \
+	$(MAKE) --no-print-directory grade-check-floorplan grade-clock-report || status=1; \
+	$(GRADE_CHECK_MAKE) -k trunk-report gating-share scan-flush reset-xcheck crossbar-order || status=1; \
+	exit $$status
+
+grade-path-groups: grade-final
+	$(GRADE_MAKE) path-groups
+
+# Hand-off views of the grade, with the pins held to release 1.1's LEF
+grade-handoff: grade-final
+	$(GRADE_MAKE) handoff
+	python3 eco/lef_pins_equal.py --reference $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --view $(GRADE_BUILD)/handoff/$(DESIGN_NAME).lef \
+	  --macro $(DESIGN_NAME) --report $(GRADE_BUILD)/handoff/checks/lef_pins_release_1_1.txt
+
+# The grade in CI: its flow through global placement, the early sign-off
+# run on that placement and the equivalence proof of its placed netlist
+CI_GRADE_BUILD = $(dir $(CI_BUILD))$(TOP)-$(GRADE_NAME)
+CI_GRADE_MAKE  = $(MAKE) --no-print-directory GRADE_BUILD=$(CI_GRADE_BUILD) FLOW_THREADS=$(CI_THREADS) \
+  SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
+
+.PHONY: ci-grade
+ci-grade:
+	$(CI_GRADE_MAKE) grade-place
+	signoff run $(GRADE_SIGNOFF) --early $(CI_GRADE_BUILD)/place/$(TOP).def -D grade=$(CI_GRADE_BUILD) \
+	  --out $(dir $(CI_BUILD))grade_early
+	$(CI_GRADE_MAKE) grade-equiv-placed
+
+grade-equiv-placed: grade-place
+	$(GRADE_MAKE) equiv NETLIST=$(GRADE_BUILD)/place/$(TOP).v EQUIV_DIR=$(GRADE_BUILD)/equiv_placed
+
 # Slack by path group on a saved stage: make grade-report GRADE_STAGE=cts
 GRADE_STAGE ?= cts
 GRADE_PARASITICS ?= placement

@@ -7,7 +7,7 @@ synth = "$grade/synth/flim_engine.v"
 def = "$grade/final/flim_engine.def"
 gds = "$grade/final/flim_engine.gds"
 
-# The functional constraints take the grade's core period
+# Both modes take the grade's core period, which bounds the crossings
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -16,6 +16,7 @@ vars = { CORE_PERIOD_NS = "8.0" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.0" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
