@@ -30,6 +30,8 @@ CHECK_SYNTH_REPORT  ?= $(CHECK_LAYOUT)/synth/report.txt
 CHECK_FINAL_NETLIST ?= $(CHECK_LAYOUT)/final/flim_engine.v
 CHECK_SCAN_NETLIST  ?= $(CHECK_FINAL_NETLIST)
 CHECK_SPEF_DIR      ?= $(CHECK_LAYOUT)/signoff/parasitics
+CHECK_SPEF_SLOW     ?= $(CHECK_SPEF_DIR)/slow_1p08V_125C.spef
+CHECK_SPEF_FAST     ?= $(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef
 CHECK_SETTINGS      ?= flow/settings.mk
 CHECK_SDC           ?= constraints/func.sdc
 TRUNK_REPORT        ?= $(CHECK_LAYOUT)/reports/trunks.txt
@@ -47,9 +49,13 @@ CHECK_SRAM_MODEL  ?= tb/models/$(CHECK_SRAM).sv
 checks: check-floorplan trunk-report clock-report gating-share scan-flush reset-xcheck crossbar-order
 
 # Placed layout against the floorplan and scan targets
+# A reference DEF holds the outline, SRAM keep-out and pins to that layout's
+CHECK_FLOORPLAN_REFERENCE ?=
+
 check-floorplan:
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) $(CHECK_LEF_ARGS) \
-	  --settings $(CHECK_SETTINGS) --synth-report $(CHECK_SYNTH_REPORT) --sram $(CHECK_SRAM)
+	  --settings $(CHECK_SETTINGS) --synth-report $(CHECK_SYNTH_REPORT) --sram $(CHECK_SRAM)$(if $(CHECK_FLOORPLAN_REFERENCE), \
+	  --reference $(CHECK_FLOORPLAN_REFERENCE))
 
 # Trunk layers and widths on the routed layout
 trunk-report:
@@ -60,11 +66,11 @@ trunk-report:
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	CLOCK_CORNER=slow SIGNOFF_ROLE=slow CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
-	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/slow_1p08V_125C.spef CLOCK_LIBS="$(CHECK_CELL_SLOW) $(CHECK_SRAM_SLOW)" \
+	  CLOCK_SPEF=$(CHECK_SPEF_SLOW) CLOCK_LIBS="$(CHECK_CELL_SLOW) $(CHECK_SRAM_SLOW)" \
 	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/slow.log 2>&1; \
 	  slow=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/slow.log; \
 	CLOCK_CORNER=fast SIGNOFF_ROLE=fast CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
-	  CLOCK_SPEF=$(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef CLOCK_LIBS="$(CHECK_CELL_FAST) $(CHECK_SRAM_FAST)" \
+	  CLOCK_SPEF=$(CHECK_SPEF_FAST) CLOCK_LIBS="$(CHECK_CELL_FAST) $(CHECK_SRAM_FAST)" \
 	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/fast.log 2>&1; \
 	  fast=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/fast.log; \
 	test $$slow -eq 0 -a $$fast -eq 0

@@ -24,6 +24,20 @@ proc fail {message} {
     exit 1
 }
 
+# SRAM lead rule
+# CLOCK_LEAD_WINDOW "min max" (ns) replaces the lead limit over the median
+# flop with a window on each SRAM clock pin's lead over its own bank's rd_q
+# flops. The window is judged at the slow corner only, where the read into
+# rd_q needs the lead, and the other corner reports the leads.
+set lead_window [setting CLOCK_LEAD_WINDOW ""]
+if {$lead_window ne ""} {
+    lassign $lead_window lead_min lead_max
+    if {[llength $lead_window] != 2 || ![string is double -strict $lead_min] || ![string is double -strict $lead_max]
+        || $lead_min > $lead_max} {
+        fail "CLOCK_LEAD_WINDOW must give the smallest and largest lead in ns, not '$lead_window'"
+    }
+}
+
 # Read the corner's views, the netlist and the parasitics
 foreach lib $::env(CLOCK_LIBS) {
     if {![file readable $lib]} { fail "no Liberty file $lib" }
@@ -76,6 +90,41 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# SRAM clock pins against their own bank's rd_q flops
+proc read_flop_leads {flops srams} {
+    global corner lead_min lead_max
+    set bank_flops {}
+    foreach {pin value} $flops {
+        if {[regexp {^g_bank\[(\d+)\]\.u_pipeline\.rd_q\[\d+\][^/]*/} [string map {\\ {}} $pin] -> bank]} {
+            dict lappend bank_flops $bank $value
+        }
+    }
+    set judged [expr {$corner eq "slow"}]
+    set outside {}
+    foreach {pin value} $srams {
+        set name [string map {\\ {}} $pin]
+        if {![regexp {^g_bank\[(\d+)\]\.} $name -> bank]} { fail "$corner: SRAM clock pin $name is in no bank" }
+        set arrivals [expr {[dict exists $bank_flops $bank] ? [dict get $bank_flops $bank] : {}}]
+        if {[llength $arrivals] != 32} { fail "$corner: bank $bank has [llength $arrivals] rd_q flops, 32 expected" }
+        set leads [lmap arrival $arrivals { expr {$arrival - $value} }]
+        set smallest [tcl::mathfunc::min {*}$leads]
+        set largest [tcl::mathfunc::max {*}$leads]
+        if {!$judged} {
+            set verdict "not judged at $corner"
+        } elseif {$smallest < $lead_min || $largest > $lead_max} {
+            set verdict FAIL
+            lappend outside $name
+        } else {
+            set verdict pass
+        }
+        puts [format "clock_report: %s: SRAM %s at %.3f ns, lead over its 32 rd_q %.3f to %.3f ns (window %s to %s): %s" \
+                  $corner $name $value $smallest $largest $lead_min $lead_max $verdict]
+    }
+    if {![llength $outside]} { return {} }
+    return [list [format "%s SRAM lead outside the window %s to %s ns at %d of %d pins, first %s" \
+                      $corner $lead_min $lead_max [llength $outside] [dict size $srams] [lindex $outside 0]]]
+}
+
 set failures {}
 foreach clock_name {core_clk link_clk} {
     lassign [sink_arrivals $clock_name] flops srams
@@ -106,10 +155,16 @@ foreach clock_name {core_clk link_clk} {
         lappend failures [format "%s core_clk insertion %.3f > %.1f ns" $corner $latest $insertion_limit]
     }
 
-    # SRAM clock pins against the middle of the flops
+    # SRAM clock pins
     if {[dict size $srams] != $sram_pins} {
         lappend failures "$corner: [dict size $srams] SRAM clock pins, $sram_pins expected"
     }
+    if {$lead_window ne ""} {
+        set failures [concat $failures [read_flop_leads $flops $srams]]
+        continue
+    }
+
+    # SRAM clock pins against the middle of the flops
     set middle [median [dict values $flops]]
     set worst_lead -1e9
     foreach {pin value} $srams {
