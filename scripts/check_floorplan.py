@@ -255,7 +255,7 @@ def parse_routing(words, index, layout, special, net_name, default_width):
 def read_def(path, lef):
     tokens = tokens_of(path)
     layout = {"dbu": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "special": {}, "rows": [],
-              "ndr": {}, "via_layers": dict(lef["vias"]), "path": path}
+              "blockages": [], "ndr": {}, "via_layers": dict(lef["vias"]), "path": path}
     index = 0
     while index < len(tokens):
         token = tokens[index]
@@ -347,6 +347,9 @@ def read_def(path, lef):
                         port["orient"] = words[position + 5]
                     position += 1
                 layout["pins"][words[1]] = pin
+        elif token == "BLOCKAGES":
+            items, index = statements(tokens, index + 3)
+            layout["blockages"] = [" ".join(words) for words in items]
         elif token in ("NETS", "SPECIALNETS"):
             special = token == "SPECIALNETS"
             items, index = statements(tokens, index + 3)
@@ -517,7 +520,7 @@ class Checker:
         self.verdict("aspect", abs(aspect - 2.0) <= 2.0 * ASPECT_TOLERANCE and target == 2.0,
                      f"die {x2 - x1:.2f} x {y2 - y1:.2f} um, {aspect:.4f}:1 (settings DIE_ASPECT {target})")
 
-    def check_utilization(self, settings, used_area, source, halo):
+    def check_utilization(self, settings, used_area, source, halo, fixed_outline=False):
         core = self.core_box()
         keepout = self.regions()
         blocked = (keepout[0], keepout[1], keepout[2] + halo, keepout[3] + halo)
@@ -525,6 +528,12 @@ class Checker:
         cut_y = max(0.0, min(core[3], blocked[3]) - max(core[1], blocked[1]))
         free = (core[2] - core[0]) * (core[3] - core[1]) - cut_x * cut_y
         utilization = 100.0 * used_area / free
+
+        # A fixed outline states its utilization rather than meeting 52%
+        if fixed_outline:
+            print(f"check_floorplan: note utilization: {used_area:.0f} um2 (from {source}) over {free:.0f} um2 "
+                  f"free core = {utilization:.2f}% in the fixed outline (reported, not held to 52%)")
+            return
         target = 100.0 * float(settings.get("CORE_UTILIZATION", "0") or 0)
         ok = abs(utilization - 52.0) <= UTILIZATION_TOLERANCE and abs(target - 52.0) < 1e-6
         self.verdict("utilization", ok,
@@ -688,6 +697,74 @@ class Checker:
                 if any(shape[0] == "TopMetal2" for shape in port["shapes"]):
                     used.append(f"pin {name}")
         self.verdict("TopMetal2", not used, f"{len(used)} shapes on TopMetal2" + (f", e.g. {sorted(set(used))[:3]}" if used else ""))
+
+    def check_reference(self, reference, sram_master):
+        same_die = self.layout["die"] == reference.layout["die"]
+        same_rows = sorted(self.layout["rows"]) == sorted(reference.layout["rows"])
+        x1, y1, x2, y2 = self.layout["die"]
+        self.verdict("reference outline", same_die and same_rows,
+                     f"die {fmt_box(self.layout['die'])}, {x2 - x1:.2f} x {y2 - y1:.2f} um, "
+                     f"{len(self.layout['rows'])} rows; reference die {fmt_box(reference.layout['die'])}, "
+                     f"{len(reference.layout['rows'])} rows" + ("" if same_rows else ", rows differ"))
+
+        # Macros and blockages
+        def macros(layout):
+            return {name: (component["status"], component["x"], component["y"], component["orient"])
+                    for name, component in layout["components"].items() if component["master"] == sram_master}
+        ours, theirs = macros(self.layout), macros(reference.layout)
+        moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+        extra = sorted(set(self.layout["blockages"]) ^ set(reference.layout["blockages"]))
+        if len(self.layout["blockages"]) != len(reference.layout["blockages"]) and not extra:
+            extra = ["blockage counts differ"]
+        self.verdict("reference SRAM keep-out", bool(theirs) and not moved and not extra,
+                     f"{len(ours)} SRAMs and {len(self.layout['blockages'])} blockages against the reference's "
+                     f"{len(theirs)} and {len(reference.layout['blockages'])}"
+                     + (f"; SRAMs placed otherwise: {moved[:3]}" if moved else "")
+                     + (f"; blockages in one only: {extra[:3]}" if extra else ""))
+
+        # Pin sides and the order along each side
+        def sides(checker):
+            placed = {}
+            for name, pin in checker.layout["pins"].items():
+                if pin["use"] in ("POWER", "GROUND"):
+                    continue
+                place = checker.pin_place(name)
+                if place is None:
+                    placed[name] = ("unplaced", 0.0, 0.0)
+                    continue
+                x, y, _ = place
+                placed[name] = (checker.edge_of(x, y), x, y)
+            return placed
+        ours, theirs = sides(self), sides(reference)
+        missing = sorted(set(ours) ^ set(theirs))
+        wrong_side = sorted(name for name in set(ours) & set(theirs) if ours[name][0] != theirs[name][0])
+        self.verdict("reference pin sides", bool(theirs) and not missing and not wrong_side,
+                     f"{len(ours)} signal pins against the reference's {len(theirs)}"
+                     + (f"; in one only: {missing[:5]}" if missing else "")
+                     + (f"; {len(wrong_side)} on another side: "
+                        + ", ".join(f"{name} {ours[name][0]} (reference {theirs[name][0]})" for name in wrong_side[:5])
+                        if wrong_side else ""))
+
+        def along(placed, edge):
+            coordinate = 1 if edge in ("south", "north") else 2
+            return sorted((name for name in placed if placed[name][0] == edge),
+                          key=lambda name: (placed[name][coordinate], name))
+        out_of_order = []
+        counts = []
+        for edge in ("south", "east", "north", "west"):
+            mine, reference_order = along(ours, edge), along(theirs, edge)
+            counts.append(f"{len(mine)} {edge}")
+            for position, (name, expected) in enumerate(zip(mine, reference_order)):
+                if name != expected:
+                    out_of_order.append(f"{edge} pin {position} is {name}, reference {expected}")
+                    break
+            if len(mine) != len(reference_order):
+                out_of_order.append(f"{len(mine)} {edge} pins, reference {len(reference_order)}")
+        moved_pins = sorted(name for name in set(ours) & set(theirs) if ours[name] != theirs[name])
+        self.verdict("reference pin order", not out_of_order,
+                     f"{', '.join(counts)} in the reference's order; pins at other positions: {len(moved_pins)}"
+                     + (f" {moved_pins[:3]}" if moved_pins else "")
+                     + (f"; {out_of_order[:4]}" if out_of_order else ""))
 
 
 def fmt_box(box):
@@ -909,6 +986,7 @@ def main():
     parser.add_argument("--floorplan-record")
     parser.add_argument("--sram", default="RM_IHPSG13_2P_512x32_c2_bm_bist")
     parser.add_argument("--unstitched-ok", action="store_true")
+    parser.add_argument("--reference", help="DEF of a layout whose outline, SRAM keep-out and pins must be kept")
     args = parser.parse_args()
 
     try:
@@ -923,17 +1001,23 @@ def main():
             raise CheckError("the DEF holds no components or no pins")
 
         checker = Checker(layout, lef)
+        reference = None
+        if args.reference:
+            print(f"check_floorplan: reading the reference {args.reference}")
+            reference = Checker(read_def(args.reference, lef), lef)
         halo = float(settings.get("KEEPOUT_HALO", "20") or 20)
         if halo != 20.0:
             checker.verdict("halo setting", False, f"KEEPOUT_HALO {halo}, planned 20 um")
 
         used_area, source = synthesized_area(args.synth_report, args.floorplan_record)
         checker.check_outline(settings)
-        checker.check_utilization(settings, used_area, source, halo)
+        checker.check_utilization(settings, used_area, source, halo, fixed_outline=reference is not None)
         checker.check_keepout(halo)
         checker.check_pins(halo)
         checker.check_macros(args.sram)
         checker.check_layers(settings)
+        if reference is not None:
+            checker.check_reference(reference, args.sram)
         check_chains(checker, args.unstitched_ok)
     except CheckError as error:
         print(f"check_floorplan: ERROR {error}")
