@@ -31,6 +31,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 GRADE_SUBMAKE=1 \
 # Sub-makes of the grade see none of its rules
 ifndef GRADE_SUBMAKE
 
+include grade125/checks.mk
+
 .PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-early grade-feed-points grade-report
 
 # Patched copies of release 1.0's RTL and testbench
