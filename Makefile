@@ -94,6 +94,7 @@ include scripts/handoff.mk
 include scripts/path_groups.mk
 include eco/eco.mk
 include grade125/grade125.mk
+include scripts/power_windows.mk
 
 # Sign-off
 early: $(PLACED_DEF)
