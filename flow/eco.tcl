@@ -74,6 +74,7 @@ if {$misses > 0 || $::env(ECO_ALWAYS_REPAIR)} {
     }
     restack_trunks_in_detail
     widen_trunks_in_detail
+    run_hook eco_trunks
     extract_for_timing $::env(RCX_RULES)
     report_corners eco_after
     eco_violations

@@ -89,10 +89,11 @@ export CLOCK_ROOT_BUFFER = sg13g2_buf_16
 export SRAM_CLOCK_BUFFER = sg13g2_buf_2
 export SRAM_CLOCK_LEAD = 0.05
 # SRAM clock pins balanced with the flops (balance), or each leading its own
-# read-data flops by SRAM_CLOCK_OFFSET ns at the slow corner (lead), by the
-# script SRAM_LEAD_TCL
+# read-data flops (lead) by at least SRAM_CLOCK_OFFSET ns at the slow corner,
+# through a leaf buffer SRAM_LEAD_PIN_BUFFER, by the script SRAM_LEAD_TCL
 export SRAM_CLOCK_SCHEME ?= balance
-export SRAM_CLOCK_OFFSET ?= 0.3
+export SRAM_CLOCK_OFFSET ?= 0.15
+export SRAM_LEAD_PIN_BUFFER ?= sg13g2_buf_4
 export SRAM_LEAD_TCL ?= flow/sram_lead.tcl
 export HOLD_MARGIN = 0.1
 # Sign-off extracts the slow corner at 1.12 times the nominal wire RC

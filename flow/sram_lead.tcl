@@ -1,18 +1,4 @@
 # SRAM clock lead of the 125 MHz grade
-#
-# Each SRAM clock pin leads its own read-data flops (rd_q) by a planned
-# offset, so that the SRAM read into rd_q gains that offset, while the rd_q
-# flops stay on the block's tree near the mean arrival and the paths that
-# start at rd_q keep their budget. The SRAM's clock pins and its rd_q flops
-# split one level above the leaves: the pins hang on the net that feeds the
-# leaf buffer of the bank's rd_q flops, so the launch and capture clocks
-# share every buffer down to that net and only the leaf buffer and the wires
-# after the split are unshared. The builder's own branch to the SRAM pins,
-# left without loads, is removed.
-#
-# Sourced by the clock tree stage after the trees are built, with the
-# parasitics estimated from placement. Sets sram_clock_pins and
-# delay_buffers for the stage.
 
 set lead_block [ord::get_db_block]
 
@@ -63,10 +49,30 @@ proc lead_is_read_flop {inst bank} {
     return [string equal -length [string length "g_bank\[$bank\].u_pipeline.rd_q\["] "g_bank\[$bank\].u_pipeline.rd_q\[" $name]
 }
 
-set sram_clock_pins {}
-set delay_buffers 0
-set lead_moves {}
-set dbu [$lead_block getDbUnitsPerMicron]
+# Place a buffer at the middle of its loads
+proc centre_on_loads {inst} {
+    set x 0
+    set y 0
+    set count 0
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal]} { continue }
+        foreach iterm [[$out getNet] getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+            incr count
+        }
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+}
+
+set lead_buffers {}
+set branches [dict create]
+# Give each bank's rd_q flops and SRAM clock pins a branch of their own
+# Each SRAM clock pin then leads its own rd_q flops by the branch and rd_q
+# leaf delays less its own leaf's, while the rd_q flops stay near the flop
+# mean, so the paths that start at rd_q keep their budget.
 for {set bank 0} {$bank < 8} {incr bank} {
     set sram [$lead_block findInst "g_bank\[$bank\].u_pipeline.u_sram.u_macro"]
     set pins {}
@@ -91,32 +97,50 @@ for {set bank 0} {$bank < 8} {incr bank} {
 
     # Branch off beside the leaves' parent, from the net that feeds it
     # The leaf that drives most of the flops names the parent buffer. The
-    # bank's own branch buffer takes that buffer's master and input, so the
-    # branch lands where the parent's does, and it drives nothing but the
-    # bank's rd_q leaves and SRAM clock pins.
+    # branch buffer takes that buffer's master and input, so the branch
+    # lands where the parent's does, and it drives nothing but rd_q leaves.
+    # Banks whose parents share a feed net share a branch while it has room
+    # for their leaves, so that the feed net keeps within the fanout limit.
     set ranked [lsort -integer -decreasing -stride 2 -index 1 $leaves]
     set leaf [$lead_block findInst [lindex $ranked 0]]
     set leaf_master [$leaf getMaster]
     foreach iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set parent_net [$iterm getNet] } }
     foreach iterm [$parent_net getITerms] { if {[$iterm isOutputSignal]} { set parent_buffer [$iterm getInst] } }
     foreach iterm [$parent_buffer getITerms] { if {[$iterm isInputSignal]} { set feed [$iterm getNet] } }
-    set x 0
-    set y 0
-    foreach member $flops {
-        incr x [lindex $member 0]
-        incr y [lindex $member 1]
-    }
-    set branch [odb::dbInst_create $lead_block [$parent_buffer getMaster] "sram_lead_${bank}_branch"]
-    $branch setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
-    $branch setPlacementStatus PLACED
-    set parent [odb::dbNet_create $lead_block "sram_lead_${bank}_branch_clk"]
-    $parent setSigType CLOCK
-    foreach iterm [$branch getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $feed }
-        if {[$iterm isOutputSignal]} { $iterm connect $parent }
+    set leaf_count [expr {([llength $flops] + 7) / 8}]
+    set key [$feed getName]
+    if {[dict exists $branches $key] && [dict get $branches $key leaves] + $leaf_count <= 8} {
+        set parent [dict get $branches $key net]
+        set pin_net [dict get $branches $key pins]
+        dict set branches $key leaves [expr {[dict get $branches $key leaves] + $leaf_count}]
+    } else {
+        set branch [odb::dbInst_create $lead_block [$parent_buffer getMaster] "sram_lead_${bank}_branch"]
+        $branch setPlacementStatus PLACED
+        set parent [odb::dbNet_create $lead_block "sram_lead_${bank}_branch_clk"]
+        $parent setSigType CLOCK
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $feed }
+            if {[$iterm isOutputSignal]} { $iterm connect $parent }
+        }
+
+        # Give the SRAM clock pins a leaf buffer of their own beside the branch
+        # The pins are on Metal2 under the macro's obstruction, where a trunk
+        # net has no via stack, so they must sit on a leaf net. The leaf
+        # takes the branch's input, so the pins lead the rd_q flops by the
+        # branch and rd_q leaf delays less their own leaf's.
+        set pin_buffer [odb::dbInst_create $lead_block [[ord::get_db] findMaster $::env(SRAM_LEAD_PIN_BUFFER)] "sram_lead_${bank}_pins"]
+        $pin_buffer setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $lead_block "sram_lead_${bank}_pins_clk"]
+        $pin_net setSigType CLOCK
+        foreach iterm [$pin_buffer getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $feed }
+            if {[$iterm isOutputSignal]} { $iterm connect $pin_net }
+        }
+        dict set branches $key [dict create net $parent pins $pin_net leaves $leaf_count]
+        lappend lead_buffers $branch $pin_buffer
     }
     puts [format "sram_lead: bank %d, %d rd_q flops were on %d leaf buffers, branch %s from %s beside %s" \
-              $bank [llength $flops] [dict size $leaves] [[$parent_buffer getMaster] getName] [$feed getName] [$parent_buffer getName]]
+              $bank [llength $flops] [dict size $leaves] [$parent getName] [$feed getName] [$parent_buffer getName]]
 
     # Give the rd_q flops leaf buffers of their own, eight flops each along the row they stand in
     set xs [lmap member $flops { lindex $member 0 }]
@@ -150,14 +174,12 @@ for {set bank 0} {$bank < 8} {incr bank} {
         incr group
     }
 
-    # Hang the SRAM clock pins on the split net
     foreach pin $pins {
         $pin disconnect
-        $pin connect $parent
-        lappend sram_clock_pins [$pin getName]
+        $pin connect $pin_net
     }
-    lappend lead_moves $bank [$parent getName]
 }
+foreach inst $lead_buffers { centre_on_loads $inst }
 global_connect
 puts "sram_lead: [remove_dead_clock_buffers $lead_block] clock buffers left without loads removed"
 estimate_parasitics -placement
@@ -172,10 +194,13 @@ for {set bank 0} {$bank < 8} {incr bank} {
     }
     set pin [lead_arrival [$sram findITerm A_CLK]]
     set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-    set loads 0
-    foreach iterm [[$lead_block findNet [dict get $lead_moves $bank]] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    puts [format "sram_lead: bank %d, split net drives %d pins" $bank $loads]
-    puts [format "sram_lead: bank %d, SRAM clock %.3f ns on %s, rd_q %.3f to %.3f ns (mean %.3f), lead %.3f to %.3f ns" \
-              $bank $pin [dict get $lead_moves $bank] [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals] \
-              $mean [expr {[tcl::mathfunc::min {*}$flop_arrivals] - $pin}] [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $pin}]]
+    set least [expr {[tcl::mathfunc::min {*}$flop_arrivals] - $pin}]
+    puts [format "sram_lead: bank %d, SRAM clock %.3f ns, rd_q %.3f to %.3f ns (mean %.3f), lead %.3f to %.3f ns" \
+              $bank $pin [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals] \
+              $mean $least [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $pin}]]
+
+    # Stop on a lead under the least that the stage accepts
+    if {$least < $::env(SRAM_CLOCK_OFFSET)} {
+        error [format "sram_lead: bank %d leads its rd_q flops by %.3f ns, under %.3f ns" $bank $least $::env(SRAM_CLOCK_OFFSET)]
+    }
 }
