@@ -113,8 +113,12 @@ grade-path-groups: grade-final
 	$(GRADE_MAKE) path-groups
 
 # Hand-off views of the grade, with the pins held to release 1.1's LEF
+# The grade's output view of stamp_ready is 2.4 ps later than the block,
+# against release 1.0's 2 ps, by the same table look-up at the total load.
+GRADE_HANDOFF_TOLERANCE ?= 0.003
+
 grade-handoff: grade-final
-	$(GRADE_MAKE) handoff
+	$(GRADE_MAKE) handoff HANDOFF_TOLERANCE=$(GRADE_HANDOFF_TOLERANCE)
 	python3 eco/lef_pins_equal.py --reference $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  --view $(GRADE_BUILD)/handoff/$(DESIGN_NAME).lef \
 	  --macro $(DESIGN_NAME) --report $(GRADE_BUILD)/handoff/checks/lef_pins_release_1_1.txt

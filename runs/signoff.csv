@@ -15,6 +15,25 @@ flim_engine,setup_slack_ns,0.446897
 flim_engine,synth_cells,27867
 flim_engine,timed_endpoints,24100
 flim_engine,wire_length_um,1.97865e+06
+flim_engine-125mhz,bench_conflict_free_updates_per_cycle,8
+flim_engine-125mhz,bench_frame_end_cycles,8255
+flim_engine-125mhz,bench_mem_test_from_ns,4540
+flim_engine-125mhz,bench_mem_test_ready_low_cycles,6153
+flim_engine-125mhz,bench_mem_test_to_ns,53716
+flim_engine-125mhz,bench_sustained_updates_per_cycle,6.871
+flim_engine-125mhz,cell_area_um2,628049
+flim_engine-125mhz,core_area_um2,3.55365e+06
+flim_engine-125mhz,die_area_um2,3.64208e+06
+flim_engine-125mhz,excepted_endpoints,2288
+flim_engine-125mhz,exceptions,20
+flim_engine-125mhz,hold_slack_ns,0.054754
+flim_engine-125mhz,max_delays_ns,8
+flim_engine-125mhz,period_ns,8
+flim_engine-125mhz,power_mw,26.2942
+flim_engine-125mhz,setup_slack_ns,0.189653
+flim_engine-125mhz,synth_cells,28982
+flim_engine-125mhz,timed_endpoints,24682
+flim_engine-125mhz,wire_length_um,2.04432e+06
 flim_engine-mem_test,bench_conflict_free_updates_per_cycle,8
 flim_engine-mem_test,bench_frame_end_cycles,8257
 flim_engine-mem_test,bench_mem_test_from_ns,4882.8
