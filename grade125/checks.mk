@@ -8,9 +8,11 @@ GRADE_CHECK_RUN     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIS
 GRADE_REFERENCE    ?= $(ECO_BUILD)
 GRADE_REFERENCE_DEF = $(GRADE_REFERENCE)/final/$(TOP).def
 
-# SRAM clock lead window of the specification (ns)
+# SRAM clock lead window of the specification (ns): the read into rd_q
+# keeps about 0.1 ns at the lower bound, and the skew limit less the flops'
+# spread after their mean sets the upper one
 GRADE_LEAD_MIN ?= 0.15
-GRADE_LEAD_MAX ?= 0.47
+GRADE_LEAD_MAX ?= 0.46
 
 GRADE_SPEF_SLOW ?= $(GRADE_BUILD)/signoff/parasitics/slow_1p08V_125C.spef
 GRADE_SPEF_FAST ?= $(GRADE_BUILD)/signoff/parasitics/fast_1p32V_m40C.spef
