@@ -139,6 +139,46 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - 630,219 + 1,205,201 SRAM (1.1)
      - 35,042 placed (1.1), 33,756 (1.0)
+   * - g1
+     - 77014f8 (release 1.2 at 8.000 ns, balanced SRAM clocks)
+     - global route; stopped at the route stage's gate
+     - -0.230 (global route)
+     - -34.711
+     - +0.224 slow, +0.100 fast (flow estimate)
+     - none
+     - not run
+     - 626,986 + 1,205,201 SRAM (tree)
+     - 28,982 synthesized
+   * - g2, s6
+     - 960e6b3 (SRAM clocks leading their rd_q flops), 2802327 (window)
+     - sign-off PASS with ``--record``, release bars PASS
+     - +0.190
+     - 0.000
+     - +0.055 (fast corner)
+     - none
+     - 0
+     - 628,049 + 1,205,201 SRAM
+     - 34,992 placed
+   * - t1
+     - 56081b0 (layouts of s5)
+     - power and IR drop over the sustained traffic window, 1.0 and 1.1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as s5
+     - as s5
+   * - s7
+     - 2802327 (clean clone, releases 1.0, 1.1 and 1.2)
+     - sign-off PASS for all three, grade's power windows and every project check PASS
+     - +0.447 (1.0), +0.419 (1.1), +0.190 (1.2)
+     - 0.000
+     - +0.102 (1.0), +0.101 (1.1), +0.055 (1.2)
+     - none
+     - 0
+     - as s4, s5 and s6
+     - 33,756 (1.0), 35,042 (1.1), 34,992 (1.2)
 
 Records
 -------
@@ -165,3 +205,14 @@ Records
   plan, timing, clocks and power on the memory test and the workload.
 * ``s5_release_1_1.rst``: release 1.1 from a clean clone, with release 1.0
   rebuilt beside it.
+* ``t1_traffic_power.rst``: power and static drop of releases 1.0 and 1.1
+  over the sustained stamp traffic, and the SRAM power of every window
+  from its access counts.
+* ``g1_first_placement_125mhz.rst``: the first placement of release 1.2 at
+  8.000 ns with release 1.0's balanced SRAM clocks, against the plan's
+  budget.
+* ``g2_sram_clock_lead.rst``: each SRAM clock leading its own ``rd_q``
+  flops, the steps that decided the clock tree script, and the trunk fixes.
+* ``s6_release_1_2.rst``: release 1.2 signed off, its record row and
+  release bars, hand-off and project checks.
+* ``s7_three_releases.rst``: releases 1.0, 1.1 and 1.2 from a clean clone.
