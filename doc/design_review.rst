@@ -303,3 +303,82 @@ and held. The fixes below are those of the release 1.1 RTL.
        ECO configuration, 67.7 mW and 0.042% (run e2), and on the
        functional workload of the same layout, 24.8 mW and 0.035%
        (``flim_engine-mem_test-workload``).
+
+125 MHz grade plan (release 1.2)
+--------------------------------
+
+The plan's section on the 125 MHz grade was read by one reviewer with the
+requirements, the plan, the path-group reports of runs s4 and e2, the
+specification's clocking and timing budget sections, release 1.0's clock
+tree stage, the functional constraints and the limits, hunting failures
+against the budgets, at limits and at mode changes. It reported five
+faults, each checked against the reports and fixed in the plan. The read
+budget of 0.148 ns, the port budgets, the crossings, reset release, the
+scan port budgets, the hold gain at the SRAM inputs and the memory test's
+49.2 us were recomputed and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The budget took release 1.0's slacks, but the grade carries release
+       1.1's function. From run e2 the SRAM read lands at -0.276 ns and the
+       forwarding loop at +0.300 ns at 8.000 ns.
+     - Budget rebuilt from run e2, the forwarding loop treated as a
+       near-critical group.
+     - Run g1, the first placement with the tree at 8.000 ns: the read at
+       -0.167 ns (-0.230 ns on the global routes), the forwarding loop at
+       +0.888 ns, every group against the estimate in the run record and
+       the specification's budget table; run s6 at sign-off.
+   * - G2
+     - high
+     - Leading the block's mean while sharing the last buffer with its own
+       ``rd_q`` flops moves launch and capture together, so the read gains
+       nothing and only SRAM input setup and skew lose.
+     - Each SRAM clock pin leads its own 32 ``rd_q`` flops, which stay near
+       the mean, with launch and capture shared down to the branch's feed
+       net (``flow/sram_lead.tcl``). The unshared part's pessimism is
+       counted: the read gains 0.846 of the lead.
+     - Run g2: leads of 0.26 to 0.34 ns per bank, the read at +0.190 ns and
+       the forwarding loop, which starts at ``rd_q``, at +1.172 ns at
+       sign-off (run s6), with the launch and capture arrivals of each
+       bank in the grade's stage report.
+   * - G3
+     - medium
+     - Release 1.0's rule holds the SRAM clock lead to 0.1 ns, so the
+       grade's clock check would fail on the lead the grade needs.
+     - The grade's lead window of 0.15 to 0.46 ns over the own ``rd_q``
+       flops, derived in the specification (section Clock schedule),
+       replaces the rule for the grade only.
+     - ``make grade-clock-report`` passes on the grade (skew 0.439 ns,
+       insertion 2.072 ns, 16 pins in the window), and
+       ``make grade-clock-selftest`` sees it fail on release 1.1's
+       balanced SRAM clocks (leads of -0.202 to +0.052 ns).
+   * - G4
+     - medium
+     - At 6.0 to 6.9 updates a cycle the SRAMs draw about 50 to 55 mW,
+       but the sign-off workload spends most of its time in frame-end
+       passes and shows 4.8 mW of SRAM power.
+     - Power and static drop are judged over three windows: the whole
+       workload run, its sustained traffic and one whole memory test.
+     - Run s7: sign-off power and IR drop of the grade in each window,
+       with the SRAM power of each explained from its access counts and
+       the Liberty energies (run t1, ``make sram-power``). Run t1 gives the
+       traffic window of releases 1.0 and 1.1 too.
+   * - G5
+     - medium
+     - A fresh synthesis of release 1.1's function in release 1.0's
+       outline starts above the 52% that the floorplan check holds.
+     - The outline stays release 1.0's, and the grade's utilization is a
+       figure derived from it (52.34%), reported and not held to 52%.
+     - ``make grade-check-floorplan``: outline, SRAM keep-out, pin sides
+       and pin order equal to release 1.1's final layout, with its
+       self-test on a layout with two pins swapped and one with the
+       outline moved.

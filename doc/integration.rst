@@ -458,3 +458,38 @@ By the slow Liberty view's energies (29.2 pJ a read, 35.0 pJ a write) the
 read-and-write elements alone draw about 59 mW of SRAM power. The test, not
 the workload, sets the block's peak supply current, and your supply grid
 must carry it for the 53.5 us of the test.
+
+125 MHz grade (release 1.2)
+---------------------------
+
+Release 1.2 is release 1.1 at a ``core_clk`` of 125 MHz (8.000 ns). Its
+pins, pin order, outline, keep-out, supply straps and feed points are
+release 1.1's: the hand-off LEF's 251 pins equal release 1.1's shape for
+shape (``checks/lef_pins_release_1_1.txt``), and the feed points that
+sign-off read are the same file. Its registers, VERSION (0x0110) and the
+memory test are release 1.1's, so the memory test takes 6,151 cycles,
+49.2 us at 125 MHz. You can place either release in the same slot of the
+chip. The hand-off views are built by ``make grade-handoff`` in
+``build/flim_engine-125mhz/handoff/``.
+
+What differs at the chip:
+
+* Timing views and constraints. The Liberty views, the SPEF and the
+  self-contained SDC of each mode and corner are the grade's own, written
+  at 8.000 ns. The mode constraints ``constraints/func.sdc`` and
+  ``constraints/shift.sdc`` give 8.695 ns unless ``CORE_PERIOD_NS`` is set,
+  so read them with ``CORE_PERIOD_NS=8.0`` in the environment, or read the
+  self-contained files. Crossings are bounded to 8.000 ns in both modes.
+* Clocks. ``core_clk`` runs at up to 125 MHz with the same setup
+  uncertainty of 0.26 ns. Its insertion delay is 1.634 to 2.072 ns at the
+  slow corner and 0.674 to 0.876 ns at the fast corner, over every sink,
+  and the SRAM clock pins are the earliest sinks, 0.26 to 0.34 ns before
+  their own read-data flops at the slow corner. The shift clock stays at
+  20 MHz.
+* Power. The block's power depends on its traffic far more at this rate.
+  Over the whole sign-off workload it draws 26.3 mW, over sustained stamp
+  traffic at 6.5 SRAM updates a cycle 80.6 mW by sign-off's activity-based
+  figure (about 92 mW with the SRAM power from its access counts), and
+  over one memory test 73.1 mW (run s7). The static drop is 0.06% in every
+  window, at the feed points that release 1.1 assumes. Size your supply for
+  the traffic figure.

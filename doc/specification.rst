@@ -1083,3 +1083,189 @@ Release 1.1 is 9.5% over the planned 32,000 cells. The estimate counted the
 new unit alone. The layout adds the patch gates, which keep the
 increment of each forwarding loop as routed, and the buffers of the long
 nets from the new unit to the eight banks.
+
+Release 1.2: 125 MHz grade
+--------------------------
+
+Release 1.2 and later.
+
+Release 1.2 runs release 1.1's function with ``core_clk`` at 125 MHz
+(8.000 ns) under the same fifteen-year grade. It is a drop-in for release
+1.1 at the chip, with the same outline, pins, pin order, keep-out, power
+feed points, registers and VERSION (0x0110). It is a new layout from
+synthesis on, built by ``make grade-final`` in
+``build/flim_engine-125mhz``: make applies release 1.1's memory test
+patches to copies of the RTL and the testbench, as the ECO does, and runs
+release 1.0's flow on them with the grade's settings. No RTL timing patch
+was needed, so the RTL is exactly release 1.1's and the testbench runs
+unchanged at the new period.
+
+Every limit is release 1.0's except two: the core period of 8.000 ns in
+``func`` and the crossing bound, the longest ``set_max_delay``, of one
+core period. Both modes take the period from ``CORE_PERIOD_NS``, whose
+default in the constraints stays 8.695 ns, so the crossings are bounded
+to 8.000 ns in ``shift`` as well. The grade's own settings (the period,
+the SRAM clock scheme and its least lead, and a stage hook script) are
+passed by ``grade125/grade125.mk``. The defaults in ``flow/settings.mk``
+stay release 1.0's, and releases 1.0 and 1.1 rebuild to the same final
+DEFs as before.
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+The SRAM read into ``rd_q`` sets the grade. At the aged slow corner the
+SRAM's clock to output is 7.399 ns at its load, ``rd_q``'s setup 0.193 ns
+and the uncertainty 0.26 ns, which leaves +0.148 ns at 8.000 ns only if
+the SRAM clock pin and its ``rd_q`` flops are clocked together with no
+pessimism. With release 1.0's balanced SRAM clocks the read missed by
+0.230 ns on the global routes (run g1).
+
+In the grade each SRAM's two clock pins lead that bank's own 32 ``rd_q``
+flops. After the tree is built, each pair of banks gets a branch buffer
+beside the buffer that fed most of the first bank's ``rd_q`` leaves, on the
+same feed net and of the same master. The branch drives eight new leaf buffers of
+eight ``rd_q`` flops each, grouped along the column in which the flops
+stand beside the SRAM's output pins. The four SRAM clock pins of the pair
+hang on a leaf buffer of their own (``sg13g2_buf_4``) on the same feed
+net, because the pins are on Metal2 under the macro's obstruction, where a
+trunk net has no via stack. The SRAM pins thus lead their ``rd_q`` flops
+by the branch and ``rd_q`` leaf delays less their own leaf's, and launch
+and capture share the tree down to the feed net. The builder's own branch
+to the SRAM pins and the leaves left without loads are removed, and
+release 1.0's delay buffers in front of the SRAM clock pins are not used.
+The ``rd_q`` flops land 0.06 to 0.09 ns after the flop mean, so the paths
+that start at ``rd_q`` keep their budget.
+
+The lead of an SRAM clock pin over one of its ``rd_q`` flops is the flop's
+clock arrival less the pin's, late arrivals at the aged slow corner with
+the derates. Its window is 0.15 to 0.46 ns:
+
+* On the unshared part a late arrival carries the derate 1.1235 and an
+  early one 0.95, so the read gains about 0.95 / 1.1235 = 0.846 of the
+  lead. The grade signs the read off at +0.190 ns with a least lead of
+  0.261 ns, so the read would be at about -0.031 ns with no lead. A lead of
+  0.15 ns keeps about 0.1 ns of read slack, which covers the change of up
+  to 0.03 ns between the tree and sign-off seen in runs g2 and s6.
+* A lead adds to the skew one for one, since the SRAM pins are the
+  earliest sinks. The skew limit of 0.6 ns less the flops' spread after
+  their mean (0.14 ns at the final stage) gives 0.46 ns. The setup of the
+  paths into the SRAM inputs also loses the lead, but they keep more than
+  2.3 ns at a lead of 0.28 ns (run g2), so they do not bind.
+
+The clock tree stage stops if a lead falls under 0.15 ns at placement,
+and the grade's clock check holds every one of the 16 pins to the window
+at the slow corner, in place of release 1.0's rule of 0.1 ns on the flop
+mean. Releases 1.0 and 1.1 keep that rule. Note that an early SRAM clock
+captures the SRAM inputs earlier, which adds hold margin there, and costs
+their setup and skew. At the fast corner the lead is only 0.09 to
+0.13 ns, so the hold cells at the SRAM inputs fall only from 376 to 315
+(run g2).
+
+Trunk cells
+~~~~~~~~~~~
+
+Cells with a trunk pin keep two sites free on each side when the tree's
+repairs are legalized, because two trunk stacks on neighbouring cells
+leave no room at double width and spacing for a third between them. The
+ECO stage then mirrors any cell whose pin a trunk net still misses after
+the restack rounds, and routes its nets again. The sites and the tracks
+share a pitch of 0.48 um, so a move along the row keeps the pin where it
+is against the tracks, and only a mirror moves it. One clock gate was
+mirrored in the signed-off layout.
+
+Timing budget at 8.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup slack of each path group at the aged slow corner: the plan's
+estimate (release 1.1's run e2 less 0.695 ns), the first placement with the
+tree in run g1 (balanced SRAM clocks, before the tree's repair), and the
+grade's sign-off (run s6, ``make grade-path-groups``):
+
+=================================== ========== ========== ==========
+path group                          estimate   g1 tree    sign-off
+=================================== ========== ========== ==========
+SRAM read into ``rd_q``             -0.276     -0.167     +0.190
+forwarding loop                     +0.300     +0.888     +1.172
+sequential divider                  +0.101     +0.571     +0.788
+pipelined divider                   +0.298     +0.280     +0.535
+other register to register          +0.393     not split  +0.789
+crossbar grant to queue entry       +0.830     +0.715     +0.929
+stamp inputs                        +1.646     not split  +1.203
+``stamp_ready``                     +3.345     not split  +3.319
+reset release                       +3.295     not split  +1.070
+crossings, core to link             about +5.7 not split  +6.139
+crossings, link to core             about +3.8 not split  +4.038
+=================================== ========== ========== ==========
+
+The forwarding loop and the sequential divider beat the estimate by 0.5
+to 0.9 ns, because the estimate started from release 1.1's ECO layout,
+where a patch gate sits in front of the write mux, while a fresh synthesis
+puts the clear word inside the mux. The stamp inputs lose 0.44 ns more
+than the period, since their budget counts from the mean clock arrival,
+which the grade's tree moved. Reset release loses 2.2 ns more than the
+period: timing repair built the release net of ``u_core_reset_sync`` as a
+chain of about 20 buffers, eight of them ``sg13g2_buf_1``, so the reset
+reaches the last crossbar arbiter 6.2 ns after its clock edge. It still
+holds +1.070 ns in ``func`` and +0.266 ns against the 8.000 ns bound in
+``shift``.
+
+Hold at sign-off is +0.055 ns at the fast corner (into an SRAM address
+pin) and +0.222 ns at the slow corner.
+
+Utilization and size
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is release 1.0's, fixed at its RTL freeze (2698.92 x
+1349.46 um). Synthesis gives 28,982 cells with its ties, 1,695,612 um2
+with the SRAMs, so the grade starts at 52.34% of the free core in that
+outline (1,695,612 over 3,239,749 um2, the floorplan check's measure),
+against 52.30% for release 1.1 and 51.95% for release 1.0. The floorplan
+check reports the figure and does not hold it to 52%, and it holds the
+outline, the SRAM keep-out, the pin sides and the pin order equal to
+release 1.1's final layout.
+
+The routed layout holds 34,992 placed cells, fill, decap and antenna
+diodes aside (sign-off's count), 9.4% over the planned 32,000 and 50 fewer
+than release 1.1. Its hold and delay cells, by ``scripts/hold_cells.py``:
+
+================================= ============= ============= ============
+cells                             release 1.0   release 1.1   release 1.2
+================================= ============= ============= ============
+delay cells                       699           691           642
+delay cells at SRAM inputs        305           287           233
+hold buffers                      393           415           568
+hold buffers at SRAM inputs       71            61            82
+SRAM clock delay buffers          48            48            0
+================================= ============= ============= ============
+
+Power windows
+~~~~~~~~~~~~~
+
+The grade judges power and static drop over three windows of the
+testbench at 8.000 ns:
+
+* the whole workload run (``signoff/flim_engine-125mhz.toml``), most of
+  it frame-end passes, as releases 1.0 and 1.1 do;
+* the sustained traffic of the workload's first frame, 2,798 cycles from
+  its frame-start beat to its frame-end beat with no pass running
+  (``signoff/flim_engine-125mhz-traffic.toml``, written by ``make
+  traffic-windows``);
+* one whole memory test (``signoff/flim_engine-125mhz-mem_test.toml``).
+
+================================ ========== =========== ========== =========
+window (run s7)                  power (mW) SRAM (mW)   SRAM from  IR drop
+                                            sign-off    accesses
+================================ ========== =========== ========== =========
+whole workload                   26.3       5.0         19.3       0.060%
+sustained traffic                80.6       51.8       63.4       0.061%
+one memory test                  73.1       55.6       65.2       0.061%
+================================ ========== =========== ========== =========
+
+The traffic window holds 18,125 SRAM reads and 18,108 writes in 2,798
+cycles, 6.47 updates a cycle. At the typical corner's 36.0 pJ a read and
+42.3 pJ a write, that is 63.4 mW of SRAM power at 125 MHz. Sign-off's
+activity-based power takes each SRAM port's enables as independent pins
+and weighs an access by the square of its duty, so its SRAM figure is
+lower (``make sram-power``, run t1). In every window the worst drop is
+0.06% on VSS at the same upper-level clock buffer (clkbuf_1_0__f_core_clk), below
+the macro row, far inside 2%. Run s7's figures.

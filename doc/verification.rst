@@ -251,3 +251,29 @@ with the patched RTL and models (run e2: all pass). ``make eco-handoff``
 also holds the pins of release 1.1's LEF to release 1.0's, shape by shape,
 and ``make eco-lef-pins-selftest`` shows that comparison failing on a LEF
 with one pin renamed.
+
+``make grade-checks`` runs them on the layout of release 1.2, with the
+patched RTL and models, and two of them in the grade's own form:
+
+============================= ================================================
+check                         what it holds for release 1.2
+============================= ================================================
+``grade-check-floorplan``     everything ``check-floorplan`` holds, and the
+                              outline, the SRAM keep-out, the pin sides and
+                              the pin order equal to release 1.1's final
+                              layout; utilization in the fixed outline is
+                              reported and not held to 52%
+``grade-clock-report``        skew and insertion over every sink, SRAM clock
+                              pins included, at the slow and fast corners on
+                              sign-off's parasitics, and each SRAM clock
+                              pin's lead over its own bank's 32 ``rd_q``
+                              flops within 0.15 to 0.46 ns at the slow corner,
+                              in place of the lead rule on the flop mean
+============================= ================================================
+
+``make grade-check-selftest`` shows both failing on bad inputs: the
+floorplan check on release 1.1's layout with two stamp pins swapped and
+with its outline moved, and the clock check on release 1.1's balanced SRAM
+clocks, whose leads of -0.202 to +0.052 ns lie below the window.
+``make grade-handoff`` holds the grade's LEF pins to release 1.1's, shape
+by shape.
