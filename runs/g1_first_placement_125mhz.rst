@@ -37,6 +37,21 @@ the mux. The sequential divider is 0.47 ns better than the estimate for
 the same reason, the estimate being release 1.1's routed figure less the
 period change. The paths into the SRAM inputs keep more than 2.5 ns.
 
+The worst path of each group with the tree built, from the stage report
+(``runs/g1/groups.txt`` holds these lines, those on the global routes and
+the read of every bank):
+
+.. code-block:: text
+
+   cts_tree: group sram_read      worst  -0.167 ns at g_bank[6].u_pipeline.rd_q[15]$_DFF_P_/D from g_bank[6].u_pipeline.u_sram.u_macro/A_DOUT[15]
+   cts_tree: group forwarding     worst   0.888 ns at g_bank[6].u_pipeline.write_data[30]$_DFF_P_/D from g_bank[6].u_pipeline.match_write$_DFF_PP0_/Q
+   cts_tree: group crossbar_grant worst   0.715 ns at g_bank[2].u_queue.g_entry[6].entry_q[9]$_DFF_P_/D from u_crossbar.occupancy[2][2]$_DFF_PP0_/Q
+   cts_tree: group pipe_divider   worst   0.280 ns at u_engine.u_pipe_divider.g_stage[9].g_remainder.remainder_q[8]$_DFF_P_/D from ...g_stage[8].g_remainder.divisor_q[1]
+   cts_tree: group seq_divider    worst   0.571 ns at u_engine.u_seq_divider.remainder_q[36]$_DFF_P_/D from u_engine.sum_running_q[1]$_DFF_P_/Q
+   cts_tree: group sram_inputs    worst   2.522 ns at g_bank[7].u_pipeline.u_sram.u_macro/A_MEN from g_bank[7].u_queue.count[1]$_DFF_PP0_/Q
+
+The read per bank, with the SRAM clock against its own ``rd_q`` flops:
+
 .. code-block:: text
 
    cts_tree: read bank 6 slack -0.167 ns, SRAM clock 1.842 ns, rd_q 1.784 to 1.822 ns, lead -0.058 to -0.020 ns
