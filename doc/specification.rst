@@ -1264,8 +1264,9 @@ one memory test                  73.1       55.6       65.2       0.061%
 The traffic window holds 18,125 SRAM reads and 18,108 writes in 2,798
 cycles, 6.47 updates a cycle. At the typical corner's 36.0 pJ a read and
 42.3 pJ a write, that is 63.4 mW of SRAM power at 125 MHz. Sign-off's
-activity-based power takes each SRAM port's enables as independent pins
-and weighs an access by the square of its duty, so its SRAM figure is
-lower (``make sram-power``, run t1). In every window the worst drop is
+activity-based SRAM figures are lower. They match a power step that takes
+each SRAM port's enables as independent pins and so weighs an access by
+about the square of its duty (``make sram-power``, run t1), which was
+inferred from the figures and not read in its source. In every window the worst drop is
 0.06% on VSS at the same upper-level clock buffer (clkbuf_1_0__f_core_clk), below
 the macro row, far inside 2%. Run s7's figures.

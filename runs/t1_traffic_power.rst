@@ -109,8 +109,9 @@ one memory test           40,952 / 40,960  6,147  65.24      54.45
 Sign-off's macro power follows the second figure in all three windows that
 it ran, within 0.1 to 1.1 mW, which is about what the address and data pins
 add (the script leaves them out). The bank wrapper drives A_MEN and A_REN
-from one net, and B_MEN and B_WEN from another, but the power step treats
-them as independent. A bank that reads in a fraction p of the cycles is
+from one net, and B_MEN and B_WEN from another, and the figures match a
+power step that treats them as independent. This is inferred from the
+figures of the three windows; the power step's source was not read. A bank that reads in a fraction p of the cycles is
 therefore charged p squared of its read energy, not p. Over the sustained
 traffic (p about 0.81) sign-off is 18% below the access figure, and over the
 whole workload (p about 0.25) it is 74% below. The whole run's 4.8 mW of
