@@ -33,3 +33,9 @@ proc use_extraction_rules {rules} {
 proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# Let placement and setup repair give slack beyond the target for area
+# The setting is kept in the database for the later stages.
+proc spend_slack_on_area {} {
+    set_opt_config -spend_slack 1
+}

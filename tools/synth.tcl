@@ -3,7 +3,7 @@
 # Read the words from make
 set settings [dict create -top flim_engine -queue_depth 8 -threads 4 -rtl {} -libs {} -lefs {} \
                   -sdc constraints/func.sdc -sdc_dir /opt/signoff -dont_use {} -clock_gate sg13g2_slgcp_1 \
-                  -out build/flim_engine/synth]
+                  -goal {} -effort {} -out build/flim_engine/synth]
 foreach {name value} $argv {
     if {![dict exists $settings $name]} { error "synth.tcl: unknown setting $name" }
     dict set settings $name $value
@@ -38,7 +38,11 @@ read_sdc -read_dir ${-sdc_dir} ${-sdc}
 
 # Build the netlist with the stages and hints for equivalence
 file delete -force ${-out}/stages ${-out}/hints
-synthesize -stages ${-out}/stages
+set build_options {}
+if {${-goal} ne ""} { lappend build_options -goal ${-goal} }
+if {${-effort} ne ""} { lappend build_options -effort ${-effort} }
+if {[llength $build_options]} { puts "synth.tcl: building with $build_options" }
+synthesize -stages ${-out}/stages {*}$build_options
 write_hints ${-out}/hints
 
 # Write the netlist and the reports

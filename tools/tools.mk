@@ -22,6 +22,9 @@ SYNTH_LIBS    := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 SYNTH_LEFS    := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 SYNTH_SDC_DIR ?= /opt/signoff
 CLOCK_GATE    ?= sg13g2_slgcp_1
+# Goal and effort of the build; empty keeps the synthesizer's defaults
+SYNTH_GOAL    ?=
+SYNTH_EFFORT  ?=
 
 # Decap, fill and antenna cells are not logic. Scan flops are swapped in by
 # the layout flow, and the plain latch gate has no test enable.
@@ -32,7 +35,8 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl \
   -top $(TOP) -queue_depth $(QUEUE_DEPTH) -threads $(SYNTH_THREADS) \
   -rtl "$(RTL_FILES)" -libs "$(SYNTH_LIBS)" -lefs "$(SYNTH_LEFS)" \
   -sdc $(FUNC_SDC) -sdc_dir $(SYNTH_SDC_DIR) -dont_use "$(SYNTH_DONT_USE)" \
-  -clock_gate $(CLOCK_GATE) -out $(SYNTH_DIR)
+  -clock_gate $(CLOCK_GATE) $(if $(SYNTH_GOAL),-goal $(SYNTH_GOAL)) $(if $(SYNTH_EFFORT),-effort $(SYNTH_EFFORT)) \
+  -out $(SYNTH_DIR)
 
 # Synthesis keeps one tie cell for all tied pins, so the netlist is split
 # afterwards: each clock gate's SCE gets a tie cell of its own, for the scan
