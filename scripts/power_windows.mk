@@ -8,7 +8,7 @@ POWER_WINDOWS_DIR    ?= build/power_windows
 POWER_WINDOWS_PYTHON ?= python3
 
 # Designs whose testbench runs: release 1.0, and the patched copies of
-# release 1.1 and of the 125 MHz grade
+# release 1.1 and of the 125 MHz grade, whose function release 1.3 shares
 TRAFFIC_DESIGN_1_0    ?= design.json
 TRAFFIC_DESIGN_1_1    ?= build/flim_engine-mem_test/design.json
 TRAFFIC_DESIGN_125MHZ ?= build/flim_engine-125mhz/design.json
@@ -23,6 +23,7 @@ traffic_window = $(POWER_WINDOWS_PYTHON) scripts/traffic_window.py --simulate '$
 TRAFFIC_CONFIG_1_0 ?= signoff/flim_engine-traffic.toml
 TRAFFIC_CONFIG_1_1 ?= signoff/flim_engine-mem_test-traffic.toml
 TRAFFIC_CONFIG_125MHZ ?= signoff/flim_engine-125mhz-traffic.toml
+TRAFFIC_CONFIG_125MHZ_AREA ?= signoff/flim_engine-125mhz-area-traffic.toml
 
 # Output folders of the two power runs
 TRAFFIC_POWER_1_0 ?= build/power_traffic_1_0
@@ -50,7 +51,13 @@ traffic-windows: eco-source grade-source
 	  --out $(POWER_WINDOWS_DIR)/workload_125mhz \
 	  --config $(TRAFFIC_CONFIG_125MHZ) --config-name flim_engine-125mhz-traffic \
 	  --config-include signoff/flim_engine-125mhz.limits.toml --config-include signoff/flim_engine.sources.toml \
-	  --config-include signoff/flim_engine-125mhz.common.toml \
+	  --config-include signoff/flim_engine-125mhz.common.toml --config-include signoff/flim_engine-125mhz.vars.toml \
+	  --config-design '$$grade/design.json' --config-patience 3
+	$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --run $(TRAFFIC_RUN) --traffic \
+	  --out $(POWER_WINDOWS_DIR)/workload_125mhz_area \
+	  --config $(TRAFFIC_CONFIG_125MHZ_AREA) --config-name flim_engine-125mhz-area-traffic \
+	  --config-include signoff/flim_engine-125mhz-area.limits.toml --config-include signoff/flim_engine.sources.toml \
+	  --config-include signoff/flim_engine-125mhz.common.toml --config-include signoff/flim_engine-125mhz-area.vars.toml \
 	  --config-design '$$grade/design.json' --config-patience 3
 
 # One whole memory test, the window of the sign-off runs of release 1.1 and the grade

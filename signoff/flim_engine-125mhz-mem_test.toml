@@ -1,6 +1,6 @@
 # flim_engine release 1.2: power and static drop over one whole memory test
 include = ["signoff/flim_engine-125mhz.limits.toml", "signoff/flim_engine.sources.toml",
-           "signoff/flim_engine-125mhz.common.toml"]
+           "signoff/flim_engine-125mhz.common.toml", "signoff/flim_engine-125mhz.vars.toml"]
 name = "flim_engine-125mhz-mem_test"
 design = "$grade/design.json"
 patience = 3

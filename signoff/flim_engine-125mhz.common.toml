@@ -1,7 +1,5 @@
-# flim_engine release 1.2 sign-off settings shared by its configurations
-[vars]
-grade = "build/flim_engine-125mhz"
-
+# flim_engine sign-off settings of the 125 MHz grade, shared by releases 1.2 and 1.3
+# Each release's configurations name its build folder as $grade.
 [files]
 synth = "$grade/synth/flim_engine.v"
 def = "$grade/final/flim_engine.def"
