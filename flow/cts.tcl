@@ -125,7 +125,8 @@ run_hook cts_repair
 repair_design -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_limits
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+run_hook cts_recover
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 move_trunk_cells_off_grid
 check_placement

@@ -45,6 +45,7 @@ if {$misses > 0 || $::env(ECO_ALWAYS_REPAIR)} {
     run_hook eco_repair
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
     repair_limits
+    run_hook eco_recover
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
     detailed_placement
     check_placement

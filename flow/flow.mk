@@ -35,12 +35,18 @@ KIT_SETTINGS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SLOW_LIBS) $(FAST_LIBS) $(L
 LAYER_SETTINGS = $(SIGNAL_LAYERS) $(TRUNK_LAYERS) $(LAYER_ADJUSTMENTS)
 LIMIT_SETTINGS = $(SLEW_MARGIN) $(CAP_MARGIN)
 CTS_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(CTS_ARGS) $(CTS_SKEW_BOUND) $(CLOCK_ROOT_BUFFER) $(SRAM_CLOCK_BUFFER) \
-  $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION) $(SDC_SETTINGS) \
-  $(SRAM_CLOCK_SCHEME) $(if $(filter lead,$(SRAM_CLOCK_SCHEME)),$(SRAM_CLOCK_OFFSET) $(SRAM_LEAD_PIN_BUFFER))
+  $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(CTS_HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION) $(SDC_SETTINGS) \
+  $(SRAM_CLOCK_SCHEME) $(if $(filter lead,$(SRAM_CLOCK_SCHEME)),$(SRAM_CLOCK_OFFSET) $(SRAM_LEAD_PIN_BUFFER)) \
+  $(SRAM_LEAD_BRANCH_BUFFER) $(SRAM_LEAD_LEAF_BUFFER) $(SRAM_CLOCK_LEAD_MAX)
 ROUTE_SETTINGS = $(KIT_SETTINGS) $(LAYER_SETTINGS) $(LIMIT_SETTINGS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MAX_UTILIZATION) $(SDC_SETTINGS) \
   $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(ROUTE_SETUP_GATE) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(ROUTE_ROUNDS)
 ECO_SETTINGS = $(ROUTE_SETTINGS) $(RCX_RULES) $(ECO_HOLD_MARGIN) $(ECO_ALWAYS_REPAIR)
 FINAL_SETTINGS = $(KIT_SETTINGS) $(RCX_RULES) $(FILL_CELLS) $(SDC_SETTINGS)
+# A build's own stage settings join every hash where it gives any
+ifneq ($(strip $(STAGE_EXTRA_SETTINGS)),)
+CTS_SETTINGS += $(STAGE_EXTRA_SETTINGS)
+ROUTE_SETTINGS += $(STAGE_EXTRA_SETTINGS)
+endif
 
 # Run a layout stage with its input database, keeping its log
 define run_stage
@@ -79,9 +85,17 @@ $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/plan.tcl $(LAYOUT_NETLIST) flow/floorplan.tcl
 	  $(PNR) -exit flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || (tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
 
-$(PLACE_ODB): $(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl flow/ties.tcl flow/hooks.tcl flow/settings.mk $(PNR_HOOKS) $(STAGE_EXTRA_TCL)
+# Placement is redone when the content of its inputs or settings changes
+PLACE_SETTINGS = $(KIT_SETTINGS) $(SIGNAL_LAYERS) $(LAYER_ADJUSTMENTS) $(PLACE_DENSITY) $(SCAN_CORE_CHAINS) $(SCAN_BAND_HEIGHT) \
+  $(SRAM_TIE_FANOUT) $(SRAM_TIE_SPAN) $(SRAM_TIE_GAP) $(SETUP_MARGIN) $(MAX_UTILIZATION) $(SDC_SETTINGS) \
+  $(PLACE_REMOVE_BUFFERS) $(PLACE_KEEP_RESIZE) $(STAGE_EXTRA_SETTINGS)
+
+$(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_ODB)
+	$(call input_hash,$(FLOORPLAN_ODB) $(SDC_FILE) flow/place.tcl flow/scan.tcl flow/ties.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL) $(STAGE_EXTRA_INPUTS),$(PLACE_SETTINGS))
+
+$(PLACE_ODB): $(PLACE_DIR)/inputs.sha
 	mkdir -p $(@D)
-	FLOORPLAN_ODB=$< STAGE_DIR=$(PLACE_DIR) \
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) STAGE_DIR=$(PLACE_DIR) \
 	  $(PNR) -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || (tail -40 $(PLACE_DIR)/place.log; exit 1)
 
@@ -100,28 +114,28 @@ SDC_INPUTS = $(SDC_FILE) $(wildcard constraints/grade/*.tcl)
 
 # Clock trees, then setup and hold repair with the trees
 $(CTS_DIR)/inputs.sha: FORCE | $(PLACE_ODB) $(TRUNK_NDR)
-	$(call input_hash,$(PLACE_ODB) $(TRUNK_NDR) $(SDC_INPUTS) flow/cts.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL) $(CTS_EXTRA_INPUTS),$(CTS_SETTINGS))
+	$(call input_hash,$(PLACE_ODB) $(TRUNK_NDR) $(SDC_INPUTS) flow/cts.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL) $(CTS_EXTRA_INPUTS) $(STAGE_EXTRA_INPUTS),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
 	$(call run_stage,cts,$(CTS_DIR),PLACED_ODB=$(PLACE_ODB))
 
 # Global route, antenna repair and detailed route
 $(ROUTE_DIR)/inputs.sha: FORCE | $(CTS_ODB)
-	$(call input_hash,$(CTS_ODB) $(SDC_INPUTS) flow/route.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL),$(ROUTE_SETTINGS))
+	$(call input_hash,$(CTS_ODB) $(SDC_INPUTS) flow/route.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL) $(STAGE_EXTRA_INPUTS),$(ROUTE_SETTINGS))
 
 $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,route,$(ROUTE_DIR),CTS_ODB=$(CTS_ODB))
 
 # Scripted ECO on the routed database for the last violations
 $(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_ODB)
-	$(call input_hash,$(ROUTE_ODB) $(SDC_INPUTS) flow/eco.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL),$(ECO_SETTINGS))
+	$(call input_hash,$(ROUTE_ODB) $(SDC_INPUTS) flow/eco.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL) $(STAGE_EXTRA_INPUTS),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha
 	$(call run_stage,eco,$(ECO_DIR),ROUTED_ODB=$(ROUTE_ODB))
 
 # Fill, final database, netlist, parasitics and constraints
 $(FINAL_DIR)/inputs.sha: FORCE | $(ECO_ODB)
-	$(call input_hash,$(ECO_ODB) $(SDC_INPUTS) flow/final.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL),$(FINAL_SETTINGS))
+	$(call input_hash,$(ECO_ODB) $(SDC_INPUTS) flow/final.tcl flow/common.tcl flow/hooks.tcl $(PNR_HOOKS) $(STAGE_EXTRA_TCL) $(STAGE_EXTRA_INPUTS),$(FINAL_SETTINGS))
 
 $(FINAL_ODB): $(FINAL_DIR)/inputs.sha
 	$(call run_stage,final,$(FINAL_DIR),ECO_ODB=$(ECO_ODB))

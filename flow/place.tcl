@@ -30,6 +30,7 @@ puts "place: every object in the constraints matched"
 source $::env(LAYER_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+run_hook place_start
 
 # Set the routing layers and their capacity
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
@@ -64,6 +65,20 @@ proc report_stage {stage} {
     }
 }
 
+# Take out synthesis buffers ahead of placement
+# Synthesis chose them before the cells had places. With the placer's own
+# repair kept from the netlist, nothing else removes them.
+if {$::env(PLACE_REMOVE_BUFFERS)} {
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            lappend buffers [$inst getName]
+        }
+    }
+    puts "place: removing [llength $buffers] synthesis buffers"
+    if {[llength $buffers]} { remove_buffers {*}$buffers }
+}
+
 # Place once for the scan chains
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
@@ -71,9 +86,14 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/scan.tcl
 scan_stitch $block $::env(SCAN_CORE_CHAINS) $::env(SCAN_BAND_HEIGHT)
 global_connect
+run_hook place_stitched
 
 # Place for timing
-global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+# PLACE_KEEP_RESIZE bounds the overflow below which the placer keeps its own
+# buffering and sizing; 0 leaves all setup repair to the stage's repair below.
+set keep_resize {}
+if {$::env(PLACE_KEEP_RESIZE) ne ""} { set keep_resize [list -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)] }
+global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) {*}$keep_resize
 estimate_parasitics -placement
 run_hook place_global
 report_stage global_place

@@ -34,6 +34,7 @@ global_route -start_incremental
 run_hook route_repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_limits
+run_hook route_recover
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 global_route -end_incremental

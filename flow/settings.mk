@@ -11,6 +11,10 @@ export FLOW_THREADS ?= 8
 export CORE_PERIOD_NS ?=
 # Script of a build's own steps at the stages' hook points (flow/hooks.tcl)
 export STAGE_EXTRA_TCL ?=
+# Files that the stage script sources and settings that it reads, for the
+# stages' input hashes
+export STAGE_EXTRA_INPUTS ?=
+export STAGE_EXTRA_SETTINGS ?=
 
 # Kit views
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -76,6 +80,11 @@ export SRAM_TIE_FANOUT = 8
 export SRAM_TIE_SPAN = 40.0
 export SRAM_TIE_GAP = 2.0
 export SETUP_MARGIN = 0.0
+# Synthesis buffers taken out ahead of placement (1), and the overflow below
+# which the timing-driven placer keeps its own repairs (empty: the placer's
+# default, which keeps them all)
+export PLACE_REMOVE_BUFFERS ?= 0
+export PLACE_KEEP_RESIZE ?=
 export MAX_UTILIZATION = 80
 
 # Clock tree
@@ -95,7 +104,15 @@ export SRAM_CLOCK_SCHEME ?= balance
 export SRAM_CLOCK_OFFSET ?= 0.15
 export SRAM_LEAD_PIN_BUFFER ?= sg13g2_buf_4
 export SRAM_LEAD_TCL ?= flow/sram_lead.tcl
+# Branch and rd_q leaf buffers of the lead (empty: the masters of the tree's
+# own parent and leaf), and the greatest lead that the stage accepts (empty:
+# no bound)
+export SRAM_LEAD_BRANCH_BUFFER ?=
+export SRAM_LEAD_LEAF_BUFFER ?=
+export SRAM_CLOCK_LEAD_MAX ?=
 export HOLD_MARGIN = 0.1
+# Hold margin of the clock tree stage's repair, before the global routes
+export CTS_HOLD_MARGIN ?= $(HOLD_MARGIN)
 # Sign-off extracts the slow corner at 1.12 times the nominal wire RC
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10

@@ -104,6 +104,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     set ranked [lsort -integer -decreasing -stride 2 -index 1 $leaves]
     set leaf [$lead_block findInst [lindex $ranked 0]]
     set leaf_master [$leaf getMaster]
+    if {$::env(SRAM_LEAD_LEAF_BUFFER) ne ""} { set leaf_master [[ord::get_db] findMaster $::env(SRAM_LEAD_LEAF_BUFFER)] }
     foreach iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set parent_net [$iterm getNet] } }
     foreach iterm [$parent_net getITerms] { if {[$iterm isOutputSignal]} { set parent_buffer [$iterm getInst] } }
     foreach iterm [$parent_buffer getITerms] { if {[$iterm isInputSignal]} { set feed [$iterm getNet] } }
@@ -114,7 +115,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
         set pin_net [dict get $branches $key pins]
         dict set branches $key leaves [expr {[dict get $branches $key leaves] + $leaf_count}]
     } else {
-        set branch [odb::dbInst_create $lead_block [$parent_buffer getMaster] "sram_lead_${bank}_branch"]
+        set branch_master [$parent_buffer getMaster]
+        if {$::env(SRAM_LEAD_BRANCH_BUFFER) ne ""} { set branch_master [[ord::get_db] findMaster $::env(SRAM_LEAD_BRANCH_BUFFER)] }
+        set branch [odb::dbInst_create $lead_block $branch_master "sram_lead_${bank}_branch"]
         $branch setPlacementStatus PLACED
         set parent [odb::dbNet_create $lead_block "sram_lead_${bank}_branch_clk"]
         $parent setSigType CLOCK
@@ -199,8 +202,12 @@ for {set bank 0} {$bank < 8} {incr bank} {
               $bank $pin [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals] \
               $mean $least [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $pin}]]
 
-    # Stop on a lead under the least that the stage accepts
+    # Stop on a lead under the least that the stage accepts, or over the most
     if {$least < $::env(SRAM_CLOCK_OFFSET)} {
         error [format "sram_lead: bank %d leads its rd_q flops by %.3f ns, under %.3f ns" $bank $least $::env(SRAM_CLOCK_OFFSET)]
+    }
+    set greatest [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $pin}]
+    if {$::env(SRAM_CLOCK_LEAD_MAX) ne "" && $greatest > $::env(SRAM_CLOCK_LEAD_MAX)} {
+        error [format "sram_lead: bank %d leads its rd_q flops by up to %.3f ns, over %.3f ns" $bank $greatest $::env(SRAM_CLOCK_LEAD_MAX)]
     }
 }

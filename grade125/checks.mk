@@ -57,8 +57,9 @@ grade-check-floorplan-selftest:
 # rd_q is near zero and below the window. Its sign-off parasitics may be
 # missing, so this reads the final stage's SPEF, scaled to each corner by the
 # flow.
-GRADE_CLOCK_CASE = clock-report CHECK_LAYOUT=$(GRADE_REFERENCE) CHECKS_DIR=$(GRADE_SELFTEST_DIR) \
-  CHECK_SPEF_SLOW=$(GRADE_REFERENCE)/final/$(TOP)_slow.spef CHECK_SPEF_FAST=$(GRADE_REFERENCE)/final/$(TOP)_fast.spef \
+GRADE_CLOCK_REFERENCE ?= $(GRADE_REFERENCE)
+GRADE_CLOCK_CASE = clock-report CHECK_LAYOUT=$(GRADE_CLOCK_REFERENCE) CHECKS_DIR=$(GRADE_SELFTEST_DIR) \
+  CHECK_SPEF_SLOW=$(GRADE_CLOCK_REFERENCE)/final/$(TOP)_slow.spef CHECK_SPEF_FAST=$(GRADE_CLOCK_REFERENCE)/final/$(TOP)_fast.spef \
   CORE_PERIOD_NS=$(GRADE_PERIOD_NS) CLOCK_LEAD_WINDOW="$(GRADE_LEAD_MIN) $(GRADE_LEAD_MAX)"
 
 grade-clock-selftest:

@@ -116,12 +116,14 @@ grade-path-groups: grade-final
 # The grade's output view of stamp_ready is 2.4 ps later than the block,
 # against release 1.0's 2 ps, by the same table look-up at the total load.
 GRADE_HANDOFF_TOLERANCE ?= 0.003
+GRADE_LEF_REFERENCE ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef
+GRADE_LEF_REFERENCE_NAME ?= release_1_1
 
 grade-handoff: grade-final
 	$(GRADE_MAKE) handoff HANDOFF_TOLERANCE=$(GRADE_HANDOFF_TOLERANCE)
-	python3 eco/lef_pins_equal.py --reference $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef \
+	python3 eco/lef_pins_equal.py --reference $(GRADE_LEF_REFERENCE) \
 	  --view $(GRADE_BUILD)/handoff/$(DESIGN_NAME).lef \
-	  --macro $(DESIGN_NAME) --report $(GRADE_BUILD)/handoff/checks/lef_pins_release_1_1.txt
+	  --macro $(DESIGN_NAME) --report $(GRADE_BUILD)/handoff/checks/lef_pins_$(GRADE_LEF_REFERENCE_NAME).txt
 
 # The grade in CI: its flow through global placement, the early sign-off
 # run on that placement and the equivalence proof of its placed netlist
