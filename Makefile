@@ -90,34 +90,43 @@ endif
 # Project checks of the layout and netlists
 CHECK_LAYOUT ?= $(BUILD)
 include scripts/checks.mk
+include scripts/reset_tree.mk
+include scripts/breakdown.mk
+include scripts/hold_trace.mk
 include scripts/handoff.mk
 include scripts/path_groups.mk
 include eco/eco.mk
 include grade125/grade125.mk
+include area/area.mk
 include scripts/power_windows.mk
 
 # Sign-off
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Sign-off runs of release 1.0, of the ECO of release 1.1 and of the 125 MHz
-# grade side by side, then the grade's power windows, and the project's own
-# checks and the path groups on each layout
-signoff: final eco-final eco-frozen grade-final
+# Sign-off runs of release 1.0, of the ECO of release 1.1, of the 125 MHz
+# grade and of its area recovery side by side, then the power windows of the
+# last two, and the project's own checks and the path groups on each layout
+signoff: final eco-final eco-frozen grade-final area-final
 	status=0; \
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & base=$$!; \
 	signoff run $(ECO_SIGNOFF) --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
 	signoff run $(GRADE_SIGNOFF) --out $(GRADE_BUILD)/signoff > $(GRADE_BUILD)/signoff.log 2>&1 & grade=$$!; \
+	signoff run $(AREA_SIGNOFF) --out $(AREA_BUILD)/signoff > $(AREA_BUILD)/signoff.log 2>&1 & area=$$!; \
 	wait $$base || status=1; grep -v '^\[INFO' $(BUILD)/signoff.log; \
 	wait $$eco || status=1; grep -v '^\[INFO' $(ECO_BUILD)/signoff.log; \
 	wait $$grade || status=1; grep -v '^\[INFO' $(GRADE_BUILD)/signoff.log; \
+	wait $$area || status=1; grep -v '^\[INFO' $(AREA_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory grade-power || status=1; \
+	$(MAKE) --no-print-directory area-power || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_LAYOUT=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory path-groups || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-path-groups || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-path-groups || status=1; \
+	$(MAKE) --no-print-directory area-checks || status=1; \
+	$(MAKE) --no-print-directory area-path-groups || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -125,7 +134,7 @@ signoff: final eco-final eco-frozen grade-final
 # being worked on in the default build folder.
 CI_BUILD   ?= build/ci/$(TOP)
 CI_THREADS ?= 4
-CI_STEPS   := ci-signoff ci-eco-bench ci-place ci-equiv ci-early ci-floorplan ci-grade
+CI_STEPS   := ci-signoff ci-eco-bench ci-place ci-equiv ci-early ci-floorplan ci-grade ci-area
 CI_MAKE     = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) FLOW_BUILD=$(CI_BUILD) \
               LAYOUT_NETLIST=$(CI_BUILD)/synth/$(TOP).v FLOW_THREADS=$(CI_THREADS) \
               SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)

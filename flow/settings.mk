@@ -110,6 +110,8 @@ export SRAM_LEAD_TCL ?= flow/sram_lead.tcl
 export SRAM_LEAD_BRANCH_BUFFER ?=
 export SRAM_LEAD_LEAF_BUFFER ?=
 export SRAM_CLOCK_LEAD_MAX ?=
+# Fanout limit that the lead holds on the nets it adds loads to (empty: none)
+export SRAM_LEAD_FANOUT_LIMIT ?=
 export HOLD_MARGIN = 0.1
 # Hold margin of the clock tree stage's repair, before the global routes
 export CTS_HOLD_MARGIN ?= $(HOLD_MARGIN)

@@ -182,6 +182,51 @@ for {set bank 0} {$bank < 8} {incr bank} {
         $pin connect $pin_net
     }
 }
+# Keep each feed net within the fanout limit
+# The branch and the pin leaf add two loads to the net that fed the leaves'
+# parent. Where that passes the limit, the two nearest other loads of the
+# net move behind a buffer of their own, one more level for their sinks.
+if {$::env(SRAM_LEAD_FANOUT_LIMIT) ne ""} {
+    set split 0
+    foreach key [dict keys $branches] {
+        set feed [$lead_block findNet $key]
+        while {1} {
+            set loads {}
+            set others {}
+            foreach iterm [$feed getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                lappend loads $iterm
+                if {![string match sram_lead_* [[$iterm getInst] getName]]} { lappend others $iterm }
+            }
+            if {[llength $loads] <= $::env(SRAM_LEAD_FANOUT_LIMIT) || [llength $others] < 2} { break }
+            set best ""
+            foreach first $others {
+                lassign [$first getAvgXY] found x1 y1
+                foreach second $others {
+                    if {$second eq $first} { continue }
+                    lassign [$second getAvgXY] found x2 y2
+                    set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $first $second] }
+                }
+            }
+            set name "sram_lead_feed_[incr split]"
+            set buffer [odb::dbInst_create $lead_block [[ord::get_db] findMaster $::env(SRAM_LEAD_BRANCH_BUFFER)] $name]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $lead_block "${name}_clk"]
+            $net setSigType CLOCK
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $feed }
+                if {[$iterm isOutputSignal]} { $iterm connect $net }
+            }
+            foreach iterm [lrange $best 1 2] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend lead_buffers $buffer
+            puts "sram_lead: [$feed getName] over the fanout limit, two of its loads moved behind $name"
+        }
+    }
+}
 foreach inst $lead_buffers { centre_on_loads $inst }
 global_connect
 puts "sram_lead: [remove_dead_clock_buffers $lead_block] clock buffers left without loads removed"
