@@ -152,19 +152,6 @@ proc hook_place_start {} {
     if {[info exists ::env(SPEND_SLACK)] && $::env(SPEND_SLACK)} { spend_slack_on_area }
 }
 
-# Free the scan enable tree for design repair from the clock tree on
-# The net is constant in every timed mode, so no timing repair rebuilds it,
-# and design repair may then size or buffer a leaf that routing pushes over
-# its limits.
-rename hook_cts_repair grade_cts_repair
-proc hook_cts_repair {} {
-    grade_cts_repair
-    set cells [get_cells -quiet scan_enable_tree_L*]
-    unset_dont_touch $cells
-    unset_dont_touch [get_nets [lmap cell $cells { get_full_name $cell }]]
-    puts "scan_enable_tree: [llength $cells] buffers and their nets freed for design repair"
-}
-
 proc hook_cts_recover {} {
     grade_report cts_before_recovery
     recover_area cts

@@ -89,7 +89,8 @@ proc build_reset_tree {} {
 # The net is held constant in every timed mode, so only the limits bind.
 # Each buffer gets the smallest size that keeps its slew and load under 60%
 # of the limits, because routing adds load that no later repair can take
-# off a held net.
+# off a held net. The clock gates' SCE pins stay on the port's net for
+# design repair, because the clock tree stage moves the gates.
 proc build_scan_enable_tree {} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm scan_en]
@@ -101,14 +102,14 @@ proc build_scan_enable_tree {} {
     unset_case_analysis [get_ports scan_en]
     build_buffer_tree scan_enable_tree [$bterm getNet] \
         [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-        0.6 0.6 1
+        0.6 0.6 1 sg13g2_slgcp_*
     set_case_analysis 0 [get_ports scan_en]
 }
 
 # Build a net as a buffer tree of fanout eight with its root at a point
 # A net that breaks its limits with the largest buffer is left to design
 # repair where allow_open is set, else the build stops.
-proc build_buffer_tree {prefix root_net root_x root_y slew_share load_share {allow_open 0}} {
+proc build_buffer_tree {prefix root_net root_x root_y slew_share load_share {allow_open 0} {left_masters {}}} {
     set block [ord::get_db_block]
     set fanout 8
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -144,6 +145,17 @@ proc build_buffer_tree {prefix root_net root_x root_y slew_share load_share {all
             error "$prefix: sink [$iterm getName] is not on [$root_net getName] after the buffers went"
         }
     }
+
+    # Leave the sinks of the masters named on the root net
+    set kept {}
+    foreach iterm $sinks {
+        if {[string match $left_masters [[[$iterm getInst] getMaster] getName]] && $left_masters ne ""} { continue }
+        lappend kept $iterm
+    }
+    if {[llength $kept] < [llength $sinks]} {
+        puts "$prefix: [expr {[llength $sinks] - [llength $kept]}] sinks of $left_masters left on [$root_net getName]"
+    }
+    set sinks $kept
 
     # Cluster the sinks, then the buffers of each level, up to one root
     set items {}
@@ -200,6 +212,8 @@ proc build_buffer_tree {prefix root_net root_x root_y slew_share load_share {all
 
     # Make each level's buffers at their groups' centres, root first
     # Level 1 is driven by the root net and the last level drives the sinks.
+    # Each buffer drives a net of its name with _out added, since a netlist
+    # may not give a net and a cell one name.
     # A group's centre is the mean of its members, but the root stands at
     # the net's driver, so that a weak driver sees no long wire. Detailed
     # placement legalizes the buffers afterwards.
@@ -215,7 +229,7 @@ proc build_buffer_tree {prefix root_net root_x root_y slew_share load_share {all
             lassign [reset_tree_centre $group] x y
             if {$level == 1} { lassign [list $root_x $root_y] x y }
             set inst [odb::dbInst_create $block $smallest $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_out]
             lassign [reset_tree_nearest_place $segments $x $y [$smallest getWidth]] left bottom
             $inst setLocation $left $bottom
             $inst setPlacementStatus PLACED
@@ -251,7 +265,7 @@ proc build_buffer_tree {prefix root_net root_x root_y slew_share load_share {all
         estimate_parasitics -placement
         set grown {}
         foreach name $names {
-            lassign [reset_tree_net_limits $name] slew_ratio slew pin load_ratio
+            lassign [reset_tree_net_limits ${name}_out] slew_ratio slew pin load_ratio
             if {$slew_ratio <= $slew_share && $load_ratio <= $load_share} { continue }
             set index [dict get $choice $name]
             if {$index == [llength $sizes] - 1} {
@@ -285,11 +299,11 @@ proc build_buffer_tree {prefix root_net root_x root_y slew_share load_share {all
     set held [lmap name $names { if {$name in $open} { continue } ; set name }]
     set_dont_touch [get_cells $held]
     set root_held [expr {[llength $open] ? {} : [list [string map {[ \\[ ] \\]} [$root_net getName]]]}]
-    set_dont_touch [get_nets [concat $held $root_held]]
+    set_dont_touch [get_nets [concat [lmap name $held { set name ${name}_out }] $root_held]]
 
     # Report depth, sizes and the worst slew
     set worst {0.0 0.0 none}
-    foreach name [concat [list [$root_net getName]] $names] {
+    foreach name [concat [list [$root_net getName]] [lmap name $names { set name ${name}_out }]] {
         lassign [reset_tree_net_limits $name] slew_ratio slew pin
         if {$slew_ratio > [lindex $worst 0]} { set worst [list $slew_ratio $slew $pin] }
     }
@@ -323,7 +337,7 @@ proc resize_buffer_tree {prefix slew_share load_share} {
         estimate_parasitics -placement
         set changed 0
         foreach name $names {
-            lassign [reset_tree_net_limits $name] slew_ratio slew pin load_ratio
+            lassign [reset_tree_net_limits ${name}_out] slew_ratio slew pin load_ratio
             if {$slew_ratio <= $slew_share && $load_ratio <= $load_share} { continue }
             set cell [get_cells $name]
             set index [lsearch $sizes [get_property $cell ref_name]]

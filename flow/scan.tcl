@@ -143,16 +143,39 @@ proc scan_data_driver {net} {
 
 # Order flops in bands of rows, turning at each band
 proc scan_serpentine {flops band} {
+    # Take the flops behind one clock gate together where asked
+    # A link between flops under different gates crosses their clock
+    # branches, whose skew the hold repair pads. Each gate's flops in a band
+    # then take the mean place of the group, and ungated flops their own.
+    set group_x [dict create]
+    if {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)} {
+        set sums [dict create]
+        foreach flop $flops {
+            set clock [[[$flop findITerm CLK] getNet] getName]
+            if {[scan_clock_root [[$flop findITerm CLK] getNet]] eq $clock} { continue }
+            lassign [$flop getLocation] x y
+            set group [list [expr {int($y / $band)}] $clock]
+            dict lappend sums $group $x
+        }
+        dict for {group xs} $sums {
+            dict set group_x $group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        }
+    }
     set keyed {}
     foreach flop $flops {
         lassign [$flop getLocation] x y
         set row [expr {int($y / $band)}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $key $flop]
+        set clock [[[$flop findITerm CLK] getNet] getName]
+        set place $x
+        if {[dict exists $group_x [list $row $clock]]} { set place [dict get $group_x [list $row $clock]] }
+        set key [expr {$row % 2 ? -$place : $place}]
+        set within [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $clock $within $flop]
     }
+    if {[dict size $group_x]} { set keyed [lsort -index 2 [lsort -integer -index 3 $keyed]] }
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+        lappend ordered [lindex $item 4]
     }
     return $ordered
 }

@@ -71,6 +71,8 @@ export TM1_STRAP_PITCH = 37.8
 # Scan
 export SCAN_CORE_CHAINS = 7
 export SCAN_BAND_HEIGHT = 30.0
+# Stitch the flops of one clock gate together within a band (1)
+export SCAN_GROUP_BY_GATE ?= 0
 
 # Placement
 export SIGNAL_LAYERS = Metal2-Metal5
@@ -112,6 +114,8 @@ export SRAM_LEAD_LEAF_BUFFER ?=
 export SRAM_CLOCK_LEAD_MAX ?=
 # Fanout limit that the lead holds on the nets it adds loads to (empty: none)
 export SRAM_LEAD_FANOUT_LIMIT ?=
+# Least lead that each branch is sized for (empty: the branch keeps its buffer)
+export SRAM_LEAD_TARGET ?=
 export HOLD_MARGIN = 0.1
 # Hold margin of the clock tree stage's repair, before the global routes
 export CTS_HOLD_MARGIN ?= $(HOLD_MARGIN)

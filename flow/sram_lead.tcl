@@ -231,6 +231,49 @@ foreach inst $lead_buffers { centre_on_loads $inst }
 global_connect
 puts "sram_lead: [remove_dead_clock_buffers $lead_block] clock buffers left without loads removed"
 estimate_parasitics -placement
+
+# Size each branch for a lead near the target
+# A stronger branch shortens the lead. Each branch takes the size whose
+# least lead over its banks' rd_q flops comes nearest the target, within
+# the greatest lead that the stage accepts.
+proc lead_range {block banks} {
+    set least 1e9
+    set greatest -1e9
+    foreach bank $banks {
+        set pin [lead_arrival [[$block findInst "g_bank\[$bank\].u_pipeline.u_sram.u_macro"] findITerm A_CLK]]
+        foreach inst [$block getInsts] {
+            if {![lead_is_read_flop $inst $bank]} { continue }
+            set arrival [lead_arrival [$inst findITerm CLK]]
+            set least [expr {min($least, $arrival - $pin)}]
+            set greatest [expr {max($greatest, $arrival - $pin)}]
+        }
+    }
+    return [list $least $greatest]
+}
+if {$::env(SRAM_LEAD_TARGET) ne ""} {
+    for {set bank 0} {$bank < 8} {incr bank} {
+        set branch [$lead_block findInst "sram_lead_${bank}_branch"]
+        if {$branch eq "NULL"} { continue }
+        set banks [list $bank]
+        if {[$lead_block findInst "sram_lead_[expr {$bank + 1}]_branch"] eq "NULL" && $bank % 2 == 0} { lappend banks [expr {$bank + 1}] }
+        set chosen sg13g2_buf_16
+        set best ""
+        foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+            replace_cell [get_cells [$branch getName]] $size
+            estimate_parasitics -placement
+            lassign [lead_range $lead_block $banks] least greatest
+            if {$::env(SRAM_CLOCK_LEAD_MAX) ne "" && $greatest > $::env(SRAM_CLOCK_LEAD_MAX)} { break }
+            set distance [expr {abs($least - $::env(SRAM_LEAD_TARGET))}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set chosen $size
+            }
+        }
+        replace_cell [get_cells [$branch getName]] $chosen
+        puts "sram_lead: branch [$branch getName] of banks $banks is $chosen"
+    }
+    estimate_parasitics -placement
+}
 for {set bank 0} {$bank < 8} {incr bank} {
     set sram [$lead_block findInst "g_bank\[$bank\].u_pipeline.u_sram.u_macro"]
     set flop_arrivals {}
