@@ -34,6 +34,25 @@ flim_engine-125mhz,setup_slack_ns,0.189653
 flim_engine-125mhz,synth_cells,28982
 flim_engine-125mhz,timed_endpoints,24682
 flim_engine-125mhz,wire_length_um,2.04432e+06
+flim_engine-125mhz-area,bench_conflict_free_updates_per_cycle,8
+flim_engine-125mhz-area,bench_frame_end_cycles,8255
+flim_engine-125mhz-area,bench_mem_test_from_ns,4540
+flim_engine-125mhz-area,bench_mem_test_ready_low_cycles,6153
+flim_engine-125mhz-area,bench_mem_test_to_ns,53716
+flim_engine-125mhz-area,bench_sustained_updates_per_cycle,6.871
+flim_engine-125mhz-area,cell_area_um2,617228
+flim_engine-125mhz-area,core_area_um2,3.55365e+06
+flim_engine-125mhz-area,die_area_um2,3.64208e+06
+flim_engine-125mhz-area,excepted_endpoints,2280
+flim_engine-125mhz-area,exceptions,20
+flim_engine-125mhz-area,hold_slack_ns,0.059122
+flim_engine-125mhz-area,max_delays_ns,8
+flim_engine-125mhz-area,period_ns,8
+flim_engine-125mhz-area,power_mw,26.3391
+flim_engine-125mhz-area,setup_slack_ns,0.190297
+flim_engine-125mhz-area,synth_cells,27552
+flim_engine-125mhz-area,timed_endpoints,24678
+flim_engine-125mhz-area,wire_length_um,2.0366e+06
 flim_engine-mem_test,bench_conflict_free_updates_per_cycle,8
 flim_engine-mem_test,bench_frame_end_cycles,8257
 flim_engine-mem_test,bench_mem_test_from_ns,4882.8
