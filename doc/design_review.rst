@@ -382,3 +382,76 @@ scan port budgets, the hold gain at the SRAM inputs and the memory test's
        and pin order equal to release 1.1's final layout, with its
        self-test on a layout with two pins swapped and one with the
        outline moved.
+
+Area recovery plan (release 1.3)
+--------------------------------
+
+The plan's area recovery section was read by one reviewer with only the
+requirements and the plan, hunting failures against the budgets. It
+reported five faults, each worked in numbers and fixed in the plan. The
+cell and area goals, the reset release tree against the 8.000 ns bound in
+``shift`` and the outline at about 55% utilization were recomputed and
+held, and no timing exception was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - high
+     - A power goal of 26.3 mW against release 1.2's 26.29 mW leaves about
+       10 uW, the power of one clock leaf buffer, so a layout with fewer
+       cells but another clock tree can fail a locked goal.
+     - The locked goal is 26.5 mW, release 1.2's figure plus 0.8%. The
+       traffic and memory test windows are held within 1% of release
+       1.2's.
+     - Run s8: sign-off's power goal over the whole workload and the two
+       window runs of release 1.3, against release 1.2's figures of run
+       s7.
+   * - A2
+     - medium
+     - A margin set from the 0.028 ns between the flow and sign-off plus a
+       guard g gives sign-off about g - 0.017 ns, a hold failure for a
+       guard under 17 ps.
+     - The margin is the whole loss from the repair target to sign-off at
+       each corner (0.045 ns at the fast corner) plus a stated guard, and
+       both losses are traced. The guard is release 1.2's +0.055 ns, so
+       the margin stays 0.100 ns on the global routes.
+     - Run b2 traces both losses per endpoint; run s8 gives fast and slow
+       corner hold at sign-off; the specification's hold margin section
+       derives the figure.
+   * - A3
+     - medium
+     - Recovery picks paths by large setup slack, which are short paths,
+       after the last hold repair, and a removed buffer can shorten a
+       fastest path by about 0.04 ns.
+     - The recovery step runs before each stage's hold repair, leaves hold
+       cells alone, and hold is repaired again after it.
+     - The recovery lines of the clock tree and ECO logs (removed and
+       resized cells by kind); hold at both corners in run s8.
+   * - A4
+     - medium
+     - Release 1.2's lead window kept while the tree is rebuilt passes an
+       offset that leaves the read near +0.05 ns, and its upper end has
+       9 ps to spare if the flops' spread grows.
+     - The window is derived again from release 1.3's tree at sign-off:
+       the lower end from the read at release 1.2's +0.190 ns, the upper
+       end from 0.6 ns less the measured spread.
+     - The grade's clock check with release 1.3's window, with its
+       self-test on release 1.1's balanced SRAM clocks; the read per bank
+       in run s8.
+   * - A5
+     - medium
+     - Design repair cells fix transition, load and fan-out, which slack
+       does not measure, and removed after routing they can break the
+       slew limit with no repair after them.
+     - Only setup repair cells are recovered by slack. Design repair,
+       port, tree and tie cells are kept from the recovery, and the
+       limits are repaired after it at every stage.
+     - Sign-off's slew, load and fanout checks in run s8, and the
+       recovery lines of the stage logs.

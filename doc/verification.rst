@@ -277,3 +277,27 @@ with its outline moved, and the clock check on release 1.1's balanced SRAM
 clocks, whose leads of -0.202 to +0.052 ns lie below the window.
 ``make grade-handoff`` holds the grade's LEF pins to release 1.1's, shape
 by shape.
+
+``make area-checks`` runs the same checks on the layout of release 1.3,
+with release 1.2's final layout as the floorplan check's reference and
+release 1.3's own lead window (specification, section SRAM lead window).
+It adds the reset tree check:
+
+============================= ================================================
+check                         what it holds for release 1.3
+============================= ================================================
+``reset-tree-check``          the release net of ``u_core_reset_sync`` from
+                              the bypass mux to every ``RESET_B`` pin: no
+                              repeater whose only load is another repeater,
+                              a depth of at most ceil(log8(sinks)) + 1 (5
+                              for 731 sinks), and at least +3.0 ns of
+                              recovery slack in ``func`` and +2.0 ns against
+                              the 8.000 ns bound in ``shift`` at the slow
+                              corner on sign-off's parasitics
+============================= ================================================
+
+``make reset-tree-check-selftest`` shows the reset tree check failing on
+release 1.2's layout, whose release net is a chain 20 deep, and ``make
+area-checks`` also runs the clock check's self-test with release 1.3's
+window on release 1.1's balanced SRAM clocks. ``make area-handoff`` holds
+release 1.3's LEF pins to release 1.2's, shape by shape.
