@@ -493,3 +493,34 @@ What differs at the chip:
   over one memory test 73.1 mW (run s7). The static drop is 0.06% in every
   window, at the feed points that release 1.1 assumes. Size your supply for
   the traffic figure.
+
+Area recovery (release 1.3)
+---------------------------
+
+Release 1.3 is release 1.2's function laid out again with fewer cells and
+less cell area. Its pins, pin order, outline, keep-out, supply straps and
+feed points are release 1.2's: the hand-off LEF's 251 pins equal release
+1.2's shape for shape (``checks/lef_pins_release_1_2.txt``), and sign-off
+reads the same feed points. Its registers, VERSION (0x0110) and memory
+test are release 1.2's. You can place it in release 1.2's slot of the
+chip. The hand-off views are built by ``make area-handoff`` in
+``build/flim_engine-125mhz-area/handoff/``. Note that release 1.3 is not
+signed off: its cell area is 617,228 um2 against a goal of 610,000.
+
+What differs at the chip:
+
+* Timing views. The Liberty views, SPEF and self-contained SDC of each
+  mode and corner are release 1.3's own, written at 8.000 ns, so take them
+  in place of release 1.2's. Read the mode constraints with
+  ``CORE_PERIOD_NS=8.0``, as for release 1.2.
+* Clocks. ``core_clk``'s insertion delay is 1.603 to 2.181 ns at the slow
+  corner and 0.673 to 0.953 ns at the fast corner, over every sink, about
+  0.1 ns later than release 1.2's. The SRAM clock pins are the earliest
+  sinks, 0.270 to 0.314 ns before their own read-data flops.
+* Power. Over the whole workload it draws 26.3 mW (26.34 against release
+  1.2's 26.29), over sustained traffic 80.7 mW and over one memory
+  test 73.2 mW (run s8). The static drop is 0.033% over the workload and
+  under 0.05% in every window.
+* Reset. Reset release reaches every core flop through a planned tree, so
+  ``core_rst_n`` and the synchronized release keep more than 5 ns of
+  recovery slack.

@@ -1270,3 +1270,172 @@ about the square of its duty (``make sram-power``, run t1), which was
 inferred from the figures and not read in its source. In every window the worst drop is
 0.06% on VSS at the same upper-level clock buffer (clkbuf_1_0__f_core_clk), below
 the macro row, far inside 2%. Run s7's figures.
+
+Release 1.3: area recovery
+--------------------------
+
+Release 1.3 and later.
+
+Release 1.3 is release 1.2 with its layout additions planned rather than
+left to repair. The function, RTL, testbench, registers, VERSION (0x0110),
+clock schedule, outline, pins, pin order, keep-out and power feed points
+are release 1.2's, and it is a drop-in for release 1.2 at the chip. It is
+built by ``make area-final`` in ``build/flim_engine-125mhz-area`` from the
+same patched sources as release 1.2, with the settings of
+``area/area.mk`` and the stage steps of ``area/stages.tcl``. Its limits are
+release 1.2's with two goals added: at most 610,000 um2 of cell area and
+26.5 mW over the whole workload. The project's own targets are at most
+33,000 placed cells and the traffic and memory test power within 1% of
+release 1.2's.
+
+Where release 1.2's layout adds cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run b1 breaks the 6,010 cells that release 1.2's layout adds to its
+28,982 synthesized cells down by cause, from the stage databases:
+
+=================================== ======= ============ ====================================
+cause                               cells   area (um2)   where and why
+=================================== ======= ============ ====================================
+placer's own repair                 +3,555  +24,658      buffers and inverters kept by
+                                                         timing-driven global placement,
+                                                         948 of them on ``scan_en``
+setup repair                        +417    +3,723       placement and clock tree stages
+design repair (fan-out, slew, load) +491    +3,886       195 of them on the test ports' trees
+port buffers                        +243    +2,384       one on each switching port
+clock trees                         +1,292  +13,242      40 of them the SRAM lead
+hold buffers                        +568    +4,146       256 on scan links
+delay cells                         +600    +9,353       453 at SRAM write data
+tie cells                           +458    +3,324       428 shared SRAM ties
+synthesis cells removed             -1,616  -12,462      buffers and inverters the placer
+                                                         took out, gates rebuilt by repair
+=================================== ======= ============ ====================================
+
+The floorplan's swap of 5,548 flops for scan flops adds 80,530 um2 more.
+No repair cell lies on the SRAM read, and 2,781 setup and placer repair
+cells (19,935 um2) have every path more than 1 ns inside the period at
+sign-off. Release 1.0's layout adds 5,889 cells by the same causes, with
+3,538 from the placer. The release net of ``u_core_reset_sync`` is a chain
+in every release: 10 deep with 161 buffers in release 1.0, 13 deep in
+release 1.1 and 20 deep with 147 buffers in release 1.2 (reset tree check).
+
+Changes
+~~~~~~~
+
+Each change works at its cause:
+
+* Synthesis searches at its greatest effort (``SYNTH_EFFORT=max``). It
+  builds 26,952 cells for 1,684,455 um2 with the SRAMs, against 28,382 and
+  1,695,612 um2, and keeps the clock by its estimate. It was judged at
+  the first placement with release 1.2's other settings (run a4) against
+  release 1.2's groups under ideal clocks: the read at +0.02 ns in both,
+  the crossbar at +0.94 against +0.98 ns, the divider at +0.43 against
+  +0.42 ns and the forwarding loop at +2.56 against +2.38 ns.
+* The placer keeps none of its own repairs (``PLACE_KEEP_RESIZE=0``), and
+  the 1,019 synthesis buffers go before placement. The place stage's
+  design and setup repair then buffer the placed cells, from the grade's
+  constraints alone.
+* The reset release net and the scan enable net are planned buffer trees
+  of fanout eight (``flow/reset_tree.tcl``), built once the scan chains are
+  stitched and held from every later repair. The reset tree's buffers are
+  sized for a slew under half the limit and a load under a tenth of the
+  buffer's own limit, about 0.35 ns a level. The scan enable tree keeps
+  its slew and load under 60% of the limits, because routing adds load
+  that no repair can take off a held net. The clock gates' SCE pins stay
+  on the port's net for design repair, because the clock tree stage moves
+  the gates. Both trees are sized again on the timed placement.
+* A rd_q flop that timed placement draws more than 60 um from its SRAM
+  data pin moves back to the middle of its bank's other rd_q flops.
+* The flops of one clock gate are stitched together within a scan band,
+  so that fewer scan links cross clock branches.
+* The SRAM lead takes ``sg13g2_buf_2`` rd_q leaves and sizes each branch
+  for the lead nearest 0.30 ns, and holds its feed nets to eight loads.
+* The clock tree stage repairs hold only where it fails. The global routes
+  pad hold to the margin below, and the ECO to 0.02 ns on extracted
+  wires.
+* A recovery step after the clock tree and in the ECO gives spare setup
+  slack back as area (``repair_timing -recover_power``). It leaves design
+  repair, port, hold, tree and tie cells alone, and every cell on a path
+  with less than 0.6 ns, which is above the divider's +0.535 ns and the
+  read's +0.190 ns at sign-off in release 1.2, so neither group loses
+  slack to it. Limits and hold are repaired after it.
+
+Hold margin
+~~~~~~~~~~~
+
+Run b2 traced release 1.2's hold. The flow repairs to 0.100 ns over the
+0.05 ns uncertainty and sign-off reads +0.055 ns at the fast corner, a
+loss of 0.045 ns. The extraction moves it by -0.040 ns between the global
+routes and the ECO, and sign-off's own extraction, its Liberty revision and
+its single-corner derates by -0.079, +0.027 and +0.021 ns against the
+flow's final view. The SRAM hold arcs agree within 3 ps. At the slow
+corner sign-off reads 0.122 ns above the target, so the fast corner binds
+every hold cell. The margin is the loss plus a guard: with the guard at
+release 1.2's +0.055 ns, so that fast-corner hold does not end below
+release 1.2's, the margin stays 0.100 ns on the global routes. A smaller
+guard saves hold cells (run b2 estimates sign-off at the margin less
+0.045 ns), but it would give up release 1.2's figure.
+
+SRAM lead window
+~~~~~~~~~~~~~~~~
+
+The window is derived again from release 1.3's own tree at sign-off (run
+s8). The read gains 0.846 of the lead on the unshared part, as in release
+1.2. Release 1.3 signs the read off at +0.190 ns in bank 4, whose least
+lead is 0.270 ns, so a lead of 0.269 ns keeps the read at release 1.2's
++0.190 ns, and that is the window's lower end. Release 1.2's lower end of
+0.15 ns would leave the read near +0.090 ns on this tree. The flops spread
+0.164 ns after their mean at the final stage (the latest at 2.087 ns against
+a mean of 1.923 ns), so the upper end is 0.6 less 0.164, 0.436 ns. The
+signed layout's leads are 0.270 to 0.314 ns on sign-off's parasitics, and
+the clock check holds every SRAM clock pin to 0.269 to 0.436 ns. The clock
+tree stage sizes each branch for the lead nearest 0.30 ns and stops on a
+lead over 0.46 ns, release 1.2's upper end.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 against release 1.2 (runs s8 and s6; the count of cells is
+sign-off's, fill, decap and antenna diodes aside):
+
+===================================== ============== ==============
+figure                                release 1.2    release 1.3
+===================================== ============== ==============
+synthesized cells (with ties)         28,982         27,552
+placed cells                          34,992         33,395
+cell area (um2)                       628,049        617,228
+placer's and setup repair cells       3,972          925
+design repair cells (slew, fan-out)   491            1,929
+planned tree buffers (reset, scan)    0              902
+clock tree cells                      1,292          1,300
+hold buffers / delay cells            568 / 600      654 / 570
+SRAM read, slow (ns)                  +0.190         +0.190
+pipelined divider, slow (ns)          +0.535         +0.612
+hold, fast / slow (ns)                +0.055 /       +0.059 /
+                                      +0.222         +0.195
+reset release, func / shift (ns)      +1.070 /       +5.660 /
+                                      +0.266         +5.383
+core clock skew, slow (ns)            0.439          0.578
+power, whole workload (mW)            26.29          26.34
+power, sustained traffic (mW)         80.6           80.7
+power, one memory test (mW)           73.1           73.2
+static drop, whole workload           0.060%         0.033%
+static drop, traffic / memory test    0.061% /       0.040% /
+                                      0.061%         0.046%
+===================================== ============== ==============
+
+The cell area goal of 610,000 um2 and the target of 33,000 placed cells
+are not met, and stand open in ``signoff/pending``. Every other figure is
+inside the grade's limits, and the read, the divider and fast-corner hold
+end at or above release 1.2's. The skew rose by 0.139 ns and stays under
+the 0.6 ns limit.
+
+The whole-workload static drop of release 1.2 (0.060%) is the drop at one
+upper-level clock buffer below the macro row, the same in every window.
+A clock buffer switches every cycle whatever the data do, so its current,
+and its drop, does not follow the window's activity. In release 1.2 that
+buffer (``clkbuf_1_0__f_core_clk``, 387 fF of load) stands in the row just
+below the macro row's south edge, 0.72 mV from the feed points on VSS.
+Release 1.3's tree keeps no buffer of that size there. Its worst drop is
+0.033% (0.33 mV on VSS) at a leaf buffer in the channel between banks 0
+and 1 (run s8).
