@@ -1374,7 +1374,29 @@ every hold cell. The margin is the loss plus a guard: with the guard at
 release 1.2's +0.055 ns, so that fast-corner hold does not end below
 release 1.2's, the margin stays 0.100 ns on the global routes. A smaller
 guard saves hold cells (run b2 estimates sign-off at the margin less
-0.045 ns), but it would give up release 1.2's figure.
+0.045 ns), but it would give up release 1.2's figure. Release 1.3 signs
+off at +0.059 ns.
+
+Of the 153 hold buffers that release 1.2 added over release 1.1, the scan
+links account for 133: 256 of release 1.2's 260 padded scan links join
+flops under different clock gates, and its placement made 1,967 such links
+against 1,774. That is why release 1.3 stitches each gate's flops together
+within a band. The SRAM clock lead turns delay cells into buffers at the
+SRAM write data and saves about 30 cells at the SRAM inputs.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder's settings are release 1.2's. Its leaves drive 6.1
+sinks on average in both releases (886 leaf nets for 5,418 sinks in
+release 1.2, 898 for 5,462 in release 1.3), against the eight that the
+fanout limit allows, because the builder sizes each leaf for a slew of
+185 ps at the registers and closes a cluster when that slew is reached.
+Fuller leaves would need stronger leaf buffers for about as much area, so
+the clustering stays. The tree holds 1,300 cells against 1,292, mostly
+``sg13g2_inv_2`` and ``sg13g2_inv_4`` pairs in both, and the four feed
+buffers that keep the SRAM lead's feed nets within eight loads. The trunk
+report is clean with 597 trunk nets.
 
 SRAM lead window
 ~~~~~~~~~~~~~~~~

@@ -179,6 +179,46 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - as s4, s5 and s6
      - 33,756 (1.0), 35,042 (1.1), 34,992 (1.2)
+   * - b1, b2
+     - 93e9456 (layouts of s6 and s4)
+     - release 1.2's added cells by stage and cause, and its hold traced
+     - as s6
+     - 0.000
+     - as s6
+     - as s6
+     - as s6
+     - as s6
+     - as s6
+   * - a1 to a21
+     - working trees between 93e9456 and a7db830 (release 1.3 attempts)
+     - final stage, flow figures only
+     - +0.069 to +0.189 (flow)
+     - 0.000
+     - +0.064 to +0.081 (fast corner, flow)
+     - none
+     - 0 router markers
+     - 613,338 to 623,976 + 1,205,201 SRAM
+     - 32,832 to 34,406 placed
+   * - s8
+     - a7db830 (layout), 9f554b3 (pending rows)
+     - sign-off OPEN with ``--record``, the cell area goal open
+     - +0.190
+     - 0.000
+     - +0.059 (fast corner)
+     - none
+     - 0
+     - 617,228 + 1,205,201 SRAM
+     - 33,395 placed
+   * - s9
+     - 4898560 (clean clone, releases 1.0 to 1.3)
+     - the four layouts rebuilt to the same final DEFs; sign-off PASS for 1.0 and 1.2, 1.1 PASS on a rerun after the machine ran out of memory; 1.3 failed only its record check, whose row came after the clone's commit, with the cell area goal open; every project check PASS
+     - +0.447 (1.0), +0.419 (1.1), +0.190 (1.2), +0.190 (1.3)
+     - 0.000
+     - +0.102 (1.0), +0.101 (1.1), +0.055 (1.2), +0.059 (1.3)
+     - none
+     - 0
+     - as s4, s5, s6 and s8
+     - 33,756 (1.0), 35,042 (1.1), 34,992 (1.2), 33,395 (1.3)
 
 Records
 -------
@@ -216,3 +256,12 @@ Records
 * ``s6_release_1_2.rst``: release 1.2 signed off, its record row and
   release bars, hand-off and project checks.
 * ``s7_three_releases.rst``: releases 1.0, 1.1 and 1.2 from a clean clone.
+* ``b1_cell_breakdown.rst``: the cells that release 1.2's layout adds, by
+  stage and cause, with the slack of every repair cell at sign-off.
+* ``b2_hold_trace.rst``: release 1.2's hold slack from each repair to
+  sign-off, and its hold cells traced to their paths.
+* ``a1_area_attempts.rst``: the layouts that decided release 1.3's
+  settings, with their cells, area and timing.
+* ``s8_release_1_3.rst``: release 1.3's sign-off, its record row, windows,
+  hand-off and project checks.
+* ``s9_four_releases.rst``: releases 1.0 to 1.3 from a clean clone.

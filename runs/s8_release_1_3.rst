@@ -60,6 +60,19 @@ trunk nets                                  584          597
 DRC results / router markers                0 / 0        0 / 0
 =========================================== ============ ============
 
+Static drop
+-----------
+
+Release 1.2's worst drop, 0.06% on VSS in every window, sits at
+``clkbuf_1_0__f_core_clk``, a ``sg13g2_buf_8`` of the upper tree that
+drives 387 fF in the row just below the macro row's south edge. A clock
+buffer switches at every edge whatever the data do, so its current, and
+the drop at its rail, is the same over the whole workload as over the
+traffic. Release 1.3's tree keeps no buffer of
+that size there. Its worst drop is 0.33 mV (0.033%) on VSS at
+``clkbuf_leaf_5_core_clk`` in the channel between banks 0 and 1 over the
+workload, and 0.040% and 0.046% over the traffic and the memory test.
+
 What failed or went unchecked
 -----------------------------
 
