@@ -1257,8 +1257,8 @@ window (run s7)                  power (mW) SRAM (mW)   SRAM from  IR drop
                                             sign-off    accesses
 ================================ ========== =========== ========== =========
 whole workload                   26.3       5.0         19.3       0.060%
-sustained traffic                80.6       51.8       63.4       0.061%
-one memory test                  73.1       55.6       65.2       0.061%
+sustained traffic                80.6       51.8        63.4       0.061%
+one memory test                  73.1       55.6        65.2       0.061%
 ================================ ========== =========== ========== =========
 
 The traffic window holds 18,125 SRAM reads and 18,108 writes in 2,798

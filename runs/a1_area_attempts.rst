@@ -46,8 +46,8 @@ a18b  a18 with rd_q leaves sg13g2_buf_2 and the feed      33,498  617,529  1,021
       nets held to eight loads
 a19   a17 with each clock gate's flops stitched together  33,353  615,722  870   +0.189 +0.074 0      0.523
 a20   a19 with sg13g2_buf_4 lead branches                 33,343  615,562  857   +0.300 +0.076 0      0.555
-a21   a20 with sg13g2_buf_1 rd_q leaves and branches      stopped at the ECO: 1,250 hold cells, 7 slew
-      sized for a 0.30 ns lead                            violations before it
+a21   a20 with sg13g2_buf_1 rd_q leaves and branches      \-      \-       1,250 \-     \-     7      \-
+      sized for a 0.30 ns lead; stopped in the ECO
 s8    clock gates kept off the scan enable tree, which    33,395  617,228  1,224 +0.179 +0.073 0      0.540
       stays held; branches sized for a 0.30 ns lead
 ===== =================================================== ======= ======== ===== ====== ====== ====== =====
