@@ -98,5 +98,12 @@ sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 sim_netlist_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) -nospecify
 
 # Layout
+# A script run to its end, a timing session without the start-up file
+# (threads, script), and the timer that the hand-off check starts (threads)
+pnr_script  = $(PNR) -exit $(1)
+pnr_session = $(PNR) -no_init -threads $(1) -exit $(2)
+pnr_timer   = $(PNR) -threads $(1)
+PNR_EXIT    = $(PNR) -exit
+
 # The stage scripts source the hooks for the router's own commands.
 export PNR_HOOKS ?= tools/pnr_hooks.tcl
