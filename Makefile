@@ -40,9 +40,9 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: QUEUE_DEPTH $(QUEUE_DEPTH), log in $(SYNTH_DIR)/synth.log"
-	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	$(SYNTH_TIE_CMD) >> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 5 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	$(SYNTH_STATS_CMD) >> $(SYNTH_DIR)/report.txt 2>&1 || { tail -n 5 $(SYNTH_DIR)/report.txt; rm -f $@; exit 1; }
+	@$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@$(SYNTH_TIE_CMD) >> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 5 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@$(SYNTH_STATS_CMD) >> $(SYNTH_DIR)/report.txt 2>&1 || { tail -n 5 $(SYNTH_DIR)/report.txt; rm -f $@; exit 1; }
 	@$(SYNTH_LOG_SUMMARY)
 	@tail -n 4 $(SYNTH_DIR)/report.txt
 
@@ -58,7 +58,7 @@ $(EQUIV_DIR)/inputs.sha: FORCE | $(NETLIST)
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	@rm -f $@
-	$(EQUIV_CMD)
+	@$(EQUIV_CMD)
 	@touch $@
 
 equiv: $(EQUIV_DIR)/pass
@@ -73,7 +73,7 @@ endif
 
 # Testbench in the simulator
 bench:
-	$(BENCH_CMD)
+	@$(BENCH_CMD)
 
 # Layout flow
 FLOW_BUILD     := $(BUILD)
@@ -105,28 +105,63 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/early
 
 # Sign-off runs of release 1.0, of the ECO of release 1.1, of the 125 MHz
-# grade and of its area recovery side by side, then the power windows of the
-# last two, and the project's own checks and the path groups on each layout
+# grade and of its area recovery, and the power windows of the last two, at
+# most SIGNOFF_JOBS at once, then the project's own checks and the path
+# groups on each layout. The runs' verdicts, wall times and peak memory go to
+# $(SIGNOFF_RUN_DIR)/runs.tsv and the checks' result lines to checks.txt.
+#
+# A sign-off run peaked at 13.69 GiB of resident memory and a power run at
+# 2.81 GiB (run m1), so the default gives each run 1.2 times 13.7 GiB and
+# keeps 6 GiB free: two at once on a machine of 47 GiB. A run that ends
+# without a verdict, or takes longer than SIGNOFF_TIMEOUT seconds, fails the
+# target, and its last lines name the run and the reason.
+SIGNOFF_RUN_PEAK_GIB ?= 13.7
+SIGNOFF_HEADROOM     ?= 1.2
+SIGNOFF_RESERVE_GIB  ?= 6
+SIGNOFF_JOBS         ?= $(shell python3 scripts/signoff_jobs.py --default-jobs --peak-gib $(SIGNOFF_RUN_PEAK_GIB) \
+                          --headroom $(SIGNOFF_HEADROOM) --reserve-gib $(SIGNOFF_RESERVE_GIB))
+SIGNOFF_TIMEOUT      ?= 10800
+SIGNOFF_RUN_DIR      ?= $(dir $(BUILD))signoff_run
+
+# One sign-off job: name, configuration, output folder, flags
+signoff_job = "$(1)=$(3).log=signoff run $(2) $(4) --out $(3)"
+# Power jobs: release, build folder, configurations, each named by its window
+power_jobs  = $(foreach config,$(3),$(call signoff_job,$(1)-$(lastword $(subst -, ,$(basename $(notdir $(config))))),$(config),$(2)/$(basename $(notdir $(config))),--only power$(comma)ir))
+comma := ,
+
+SIGNOFF_JOB_LIST = \
+  $(call signoff_job,1.0,$(SIGNOFF_CFG),$(BUILD)/signoff) \
+  $(call signoff_job,1.1,$(ECO_SIGNOFF),$(ECO_BUILD)/signoff) \
+  $(call signoff_job,1.2,$(GRADE_SIGNOFF),$(GRADE_BUILD)/signoff) \
+  $(call signoff_job,1.3,$(AREA_SIGNOFF),$(AREA_BUILD)/signoff) \
+  $(call power_jobs,1.2,$(GRADE_BUILD),$(GRADE_POWER_SIGNOFFS)) \
+  $(call power_jobs,1.3,$(AREA_BUILD),$(AREA_POWER_SIGNOFFS))
+
+# The project's checks after sign-off, each a make target with its settings
+SIGNOFF_CHECKS = "-k checks CHECK_LAYOUT=$(BUILD)" path-groups eco-checks eco-path-groups \
+  grade-checks grade-path-groups area-checks area-path-groups
+
 signoff: final eco-final eco-frozen grade-final area-final
-	status=0; \
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF) --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-	signoff run $(GRADE_SIGNOFF) --out $(GRADE_BUILD)/signoff > $(GRADE_BUILD)/signoff.log 2>&1 & grade=$$!; \
-	signoff run $(AREA_SIGNOFF) --out $(AREA_BUILD)/signoff > $(AREA_BUILD)/signoff.log 2>&1 & area=$$!; \
-	wait $$base || status=1; grep -v '^\[INFO' $(BUILD)/signoff.log; \
-	wait $$eco || status=1; grep -v '^\[INFO' $(ECO_BUILD)/signoff.log; \
-	wait $$grade || status=1; grep -v '^\[INFO' $(GRADE_BUILD)/signoff.log; \
-	wait $$area || status=1; grep -v '^\[INFO' $(AREA_BUILD)/signoff.log; \
-	$(MAKE) --no-print-directory grade-power || status=1; \
-	$(MAKE) --no-print-directory area-power || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_LAYOUT=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory path-groups || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-path-groups || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(MAKE) --no-print-directory grade-path-groups || status=1; \
-	$(MAKE) --no-print-directory area-checks || status=1; \
-	$(MAKE) --no-print-directory area-path-groups || status=1; \
+	@rm -rf $(SIGNOFF_RUN_DIR); mkdir -p $(SIGNOFF_RUN_DIR)
+	@echo "signoff: $(words $(SIGNOFF_JOB_LIST)) runs, at most $(SIGNOFF_JOBS) at once, log in $(SIGNOFF_RUN_DIR)/runs.log"
+	@status=0; \
+	python3 scripts/signoff_jobs.py --jobs $(SIGNOFF_JOBS) --timeout $(SIGNOFF_TIMEOUT) --table $(SIGNOFF_RUN_DIR)/runs.tsv \
+	  $(SIGNOFF_JOB_LIST) > $(SIGNOFF_RUN_DIR)/runs.log 2>&1 || status=1; \
+	grep '^signoff_jobs: .* ended after' $(SIGNOFF_RUN_DIR)/runs.log; \
+	for log in $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(GRADE_BUILD)/signoff.log $(AREA_BUILD)/signoff.log; do \
+	  echo "signoff: $$log"; grep -v '^\[INFO' $$log | tail -n 40; done; \
+	for log in $(foreach config,$(GRADE_POWER_SIGNOFFS),$(GRADE_BUILD)/$(basename $(notdir $(config))).log) \
+	           $(foreach config,$(AREA_POWER_SIGNOFFS),$(AREA_BUILD)/$(basename $(notdir $(config))).log); do \
+	  echo "signoff: $$log"; grep -v '^\[INFO' $$log | tail -n 3; done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) -s --no-print-directory $$check > $(SIGNOFF_RUN_DIR)/step.log 2>&1 || { status=1; echo "signoff: FAIL make $$check"; }; \
+	  cat $(SIGNOFF_RUN_DIR)/step.log; echo "# make $$check" >> $(SIGNOFF_RUN_DIR)/checks.log; \
+	  cat $(SIGNOFF_RUN_DIR)/step.log >> $(SIGNOFF_RUN_DIR)/checks.log; \
+	done; rm -f $(SIGNOFF_RUN_DIR)/step.log; \
+	{ echo "# Generated by make signoff: the result lines of the project's checks, in the order run"; \
+	  grep -E '^# make |^[a-z][a-z0-9_]*: (.*: )?(PASS|FAIL)\b' $(SIGNOFF_RUN_DIR)/checks.log; } > $(SIGNOFF_RUN_DIR)/checks.txt; \
+	sed -n '/^signoff_jobs: run, verdict/,$$p' $(SIGNOFF_RUN_DIR)/runs.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; else echo "signoff: PASS every run has a verdict, every check passed"; fi; \
 	exit $$status
 
 # Continuous integration

@@ -58,7 +58,7 @@ $(ECO_BUILD)/cones/inputs.sha: FORCE | eco-synth $(ECO_BASE_ODB)
 	$(call input_hash,$(ECO_NETLIST) $(ECO_BASE_V) $(ECO_BASE_DEF) eco/cones.py $(CONE_PROOF_SCRIPTS) $(CELL_LIB_SLOW),$(CONE_PROOF_SETTINGS))
 
 $(ECO_EDITS): $(ECO_BUILD)/cones/inputs.sha
-	python3 eco/cones.py --old $(ECO_BASE_V) --old-def $(ECO_BASE_DEF) --new $(ECO_NETLIST) \
+	@python3 eco/cones.py --old $(ECO_BASE_V) --old-def $(ECO_BASE_DEF) --new $(ECO_NETLIST) \
 	  --liberty $(CELL_LIB_SLOW) --tcl $@ --report $(ECO_BUILD)/cones/report.txt \
 	  --prover '$(CONE_PROOF_CMD)' --scratch $(ECO_BUILD)/cones/proof
 
@@ -97,7 +97,7 @@ endef
 define run_eco_stage
 	@echo "$(1): log in $(2)/$(1).log"
 	@start=$$(date +%s); \
-	  STAGE_DIR=$(2) $(3) $(PNR) -exit eco/$(1).tcl > $(2)/$(1).log 2>&1 \
+	  STAGE_DIR=$(2) $(3) $(call pnr_script,eco/$(1).tcl) > $(2)/$(1).log 2>&1 \
 	  || { tail -40 $(2)/$(1).log; exit 1; }; \
 	  echo "$(1): wall $$(( $$(date +%s) - start )) s" >> $(2)/$(1).log
 	@grep -h '^[a-z_]*: ' $(2)/$(1).log | grep -v '^[a-z_]*: log in' || true
@@ -128,9 +128,9 @@ $(ECO_FINAL_DIR)/$(DESIGN_NAME)_%.spef: $(ECO_FINAL_DIR)/$(DESIGN_NAME).spef
 
 $(ECO_VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(ECO_FINAL_ODB) $(ECO_FINAL_DIR)/$(DESIGN_NAME)_%.spef flow/views.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" FINAL_ODB=$(ECO_FINAL_ODB) \
+	@STAGE_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" FINAL_ODB=$(ECO_FINAL_ODB) \
 	  FINAL_SPEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME)_$*.spef $(if $(filter slow,$*),VIEW_LEF=$(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef) \
-	  $(PNR) -exit flow/views.tcl > $(ECO_VIEWS_DIR)/views_$*.log 2>&1 \
+	  $(call pnr_script,flow/views.tcl) > $(ECO_VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -40 $(ECO_VIEWS_DIR)/views_$*.log; exit 1; }
 	test -s $@
 

@@ -52,7 +52,7 @@ endif
 define run_stage
 	@echo "$(1): log in $(2)/$(1).log"
 	@start=$$(date +%s); \
-	  STAGE_DIR=$(2) $(3) $(PNR) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 \
+	  STAGE_DIR=$(2) $(3) $(call pnr_script,flow/$(1).tcl) > $(2)/$(1).log 2>&1 \
 	  || { tail -40 $(2)/$(1).log; exit 1; }; \
 	  echo "$(1): wall $$(( $$(date +%s) - start )) s" >> $(2)/$(1).log
 	@grep -h '^[a-z_]*: ' $(2)/$(1).log | grep -v '^[a-z_]*: log in' || true
@@ -81,8 +81,8 @@ $(FLOORPLAN_DIR)/plan.tcl: $(LAYOUT_NETLIST) scripts/floorplan.py flow/settings.
 	  --south-layer $(SOUTH_PIN_LAYER) --side-layer $(SIDE_PIN_LAYER) --clock-layer $(CLOCK_PIN_LAYER)
 
 $(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/plan.tcl $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
-	PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) \
-	  $(PNR) -exit flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	@PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) \
+	  $(call pnr_script,flow/floorplan.tcl) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || (tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
 
 # Placement is redone when the content of its inputs or settings changes
@@ -95,8 +95,8 @@ $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_ODB)
 
 $(PLACE_ODB): $(PLACE_DIR)/inputs.sha
 	mkdir -p $(@D)
-	FLOORPLAN_ODB=$(FLOORPLAN_ODB) STAGE_DIR=$(PLACE_DIR) \
-	  $(PNR) -exit flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	@FLOORPLAN_ODB=$(FLOORPLAN_ODB) STAGE_DIR=$(PLACE_DIR) \
+	  $(call pnr_script,flow/place.tcl) > $(PLACE_DIR)/place.log 2>&1 \
 	  || (tail -40 $(PLACE_DIR)/place.log; exit 1)
 
 $(PLACE_DIR)/$(DESIGN_NAME).def $(PLACE_DIR)/$(DESIGN_NAME).v: $(PLACE_ODB)
@@ -163,9 +163,9 @@ VIEW_LIBS_typ = $(TYP_LIBS)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_ODB) $(FINAL_DIR)/$(DESIGN_NAME)_%.spef flow/views.tcl
 	mkdir -p $(@D)
-	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" FINAL_ODB=$(FINAL_ODB) \
+	@STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" FINAL_ODB=$(FINAL_ODB) \
 	  FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_NAME)_$*.spef $(if $(filter slow,$*),VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef) \
-	  $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  $(call pnr_script,flow/views.tcl) > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -40 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	test -s $@
 

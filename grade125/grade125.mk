@@ -152,8 +152,8 @@ else
 
 grade-stage-report:
 	@mkdir -p $(FLOW_BUILD)/reports
-	STAGE_DIR=$(FLOW_BUILD)/reports STAGE_ODB=$(FLOW_BUILD)/$(GRADE_STAGE)/$(DESIGN_NAME).odb STAGE_NAME=$(GRADE_STAGE)_$(GRADE_PARASITICS) \
-	  STAGE_PARASITICS=$(GRADE_PARASITICS) $(PNR) -exit grade125/stage_report.tcl > $(FLOW_BUILD)/reports/$(GRADE_STAGE)_$(GRADE_PARASITICS).log 2>&1 \
+	@STAGE_DIR=$(FLOW_BUILD)/reports STAGE_ODB=$(FLOW_BUILD)/$(GRADE_STAGE)/$(DESIGN_NAME).odb STAGE_NAME=$(GRADE_STAGE)_$(GRADE_PARASITICS) \
+	  STAGE_PARASITICS=$(GRADE_PARASITICS) $(call pnr_script,grade125/stage_report.tcl) > $(FLOW_BUILD)/reports/$(GRADE_STAGE)_$(GRADE_PARASITICS).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/reports/$(GRADE_STAGE)_$(GRADE_PARASITICS).log; exit 1; }
 	@grep -h '^$(GRADE_STAGE)_' $(FLOW_BUILD)/reports/$(GRADE_STAGE)_$(GRADE_PARASITICS).log
 

@@ -115,7 +115,7 @@ all                                 +80,530.3 +21,466.2 +2,999.2 +23,977.3 +3,96
 * The placer's own repair is the largest cause. It makes 4,370 buffers
   and inverters during timing-driven global placement and takes out 1,299
   synthesis buffers and inverters. The global placement's area rises by
-  21,466 um2, which equals the placer's final area (596,950.33 um2, GPL-1014)
+  21,466 um2, which equals the placer's final area (596,950.33 um2, the last area line of its log)
   less its first placement's (575,484.16 um2). Of its cells, 509 buffer tie
   nets and go again when the tie cells are regrouped at the SRAM pins, 83
   more go at placement and 223 at the clock tree stage.

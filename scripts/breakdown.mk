@@ -46,7 +46,7 @@ cell-breakdown:
 	@echo "cell_breakdown: writing $(BREAKDOWN_GLOBAL)"
 	@printf 'read_db %s\nwrite_def %s\n' $(BREAKDOWN_BUILD)/place/$(TOP)_global.odb $(BREAKDOWN_GLOBAL) \
 	  > $(BREAKDOWN_DIR)/write_global_def.tcl
-	@$(PNR) -exit $(BREAKDOWN_DIR)/write_global_def.tcl > $(BREAKDOWN_DIR)/write_global_def.log 2>&1 \
+	@$(call pnr_script,$(BREAKDOWN_DIR)/write_global_def.tcl) > $(BREAKDOWN_DIR)/write_global_def.log 2>&1 \
 	  && test -s $(BREAKDOWN_GLOBAL) || { tail -n 5 $(BREAKDOWN_DIR)/write_global_def.log; exit 1; }
 
 	@# Count the cells of every stage and list the repair cells that remain
@@ -60,7 +60,7 @@ ifeq ($(BREAKDOWN_TIMING),1)
 	  BREAKDOWN_CELLS=$(BREAKDOWN_DIR)/repair_cells.txt BREAKDOWN_PATHS=$(BREAKDOWN_DIR)/cell_paths.tsv \
 	  SLOW_LIBS="$(BREAKDOWN_SLOW_LIBS)" FAST_LIBS="$(BREAKDOWN_FAST_LIBS)" \
 	  CORE_PERIOD_NS=$(BREAKDOWN_PERIOD_NS) FLOW_THREADS=$(BREAKDOWN_THREADS) \
-	  $(PNR) -exit scripts/cell_paths.tcl > $(BREAKDOWN_DIR)/cell_paths.log 2>&1; status=$$?; \
+	  $(call pnr_script,scripts/cell_paths.tcl) > $(BREAKDOWN_DIR)/cell_paths.log 2>&1; status=$$?; \
 	  grep '^cell_paths' $(BREAKDOWN_DIR)/cell_paths.log; \
 	  test $$status -eq 0 && grep -q '^end$$' $(BREAKDOWN_DIR)/cell_paths.tsv \
 	  || { tail -n 5 $(BREAKDOWN_DIR)/cell_paths.log; rm -f $(BREAKDOWN_DIR)/cell_paths.tsv; exit 1; }

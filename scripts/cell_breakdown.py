@@ -45,30 +45,9 @@ DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
 FLOP_MASTER = re.compile(r"^sg13g2_(s?dfr\w*|dll\w*|slgcp\w*|lgcp\w*)$")
 ANTENNA_MASTER = re.compile(r"^sg13g2_antenna")
 
-# Log lines: a message id or a script's prefix, the figures, what they count
-LOG_LINES = (
-    ("GPL-9001", r"(\d+) buffers were chosen before the cells had places", "synthesis buffers seen by the placer"),
-    ("GPL-0107", r"repair_design delta area: ([-\d.]+) um\^2", "placer repair step, area um2"),
-    ("GPL-1013", r"Total timing-driven delta area: ([-\d.]+)", "placer repair in all, area um2"),
-    ("ties", r"(\d+) tied SRAM pins on (\d+) shared tie cells, (\d+) ties and buffers removed",
-     "tied SRAM pins, shared ties, ties and buffers removed"),
-    ("RSZ-0027", r"Inserted (\d+) \S+ input buffers", "input port buffers"),
-    ("RSZ-0028", r"Inserted (\d+) \S+ output buffers", "output port buffers"),
-    ("RSZ-9910", r"Removed (\d+) tie cells", "tie cells removed by design repair"),
-    ("RSZ-9912", r"added (\d+), moved (\d+), removed (\d+) buffers behind them", "tie cells added, moved, removed"),
-    ("RSZ-0038", r"Inserted (\d+) buffers in (\d+) nets", "design repair buffers, nets"),
-    ("RSZ-0039", r"Resized (\d+) instances", "design repair resized"),
-    ("RSZ-0059", r"Removed (\d+) buffers", "setup repair buffers removed"),
-    ("RSZ-0040", r"Inserted (\d+) buffers", "setup repair buffers"),
-    ("RSZ-0051", r"Resized (\d+) instances", "setup repair resized"),
-    ("RSZ-9903", r"Rebuilt (\d+) cones", "setup repair cones rebuilt"),
-    ("RSZ-0032", r"Inserted (\d+) hold buffers", "hold buffers and delay cells"),
-    ("RSZ-0132", r"Resized (\d+) instances", "hold repair resized"),
-    ("CTS-0018", r"Created (\d+) clock buffers", "clock tree buffers"),
-    ("sram_lead", r"(\d+) clock buffers left without loads removed", "clock buffers the SRAM lead removed"),
-    ("cts", r"(\d+) buffers in front of \d+ SRAM clock pins", "SRAM clock delay buffers"),
-    ("GRT-0015", r"Inserted (\d+) diodes", "antenna diodes"),
-)
+# The stage logs' figures are read through the layout tool's table
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools"))
+from layout_log import LogLineError, figures_of  # noqa: E402
 
 GROUPS = ("sram_read", "forwarding", "crossbar_grant", "pipe_divider", "seq_divider", "sram_inputs", "other")
 NO_PATH = "no path"
@@ -356,18 +335,10 @@ def read_logs(log_paths):
         found = []
         with open(path) as handle:
             for line in handle:
-                for key, pattern, label in LOG_LINES:
-                    if "-" in key:
-                        if f"[INFO {key}]" not in line and f"[WARNING {key}]" not in line:
-                            continue
-                        match = re.search(pattern, line)
-                        if not match:
-                            raise BreakdownError(f"{path}: cannot read the figures of '{line.strip()}'")
-                    else:
-                        match = re.search(pattern, line) if line.startswith(key + ":") else None
-                        if not match:
-                            continue
-                    found.append((key, label, match.groups()))
+                try:
+                    found.extend(figures_of(line))
+                except LogLineError as error:
+                    raise BreakdownError(f"{path}: {error}")
         if not found:
             raise BreakdownError(f"{path} holds no repair or clock tree figures")
         figures[stage] = found
@@ -395,13 +366,13 @@ def cross_check(table, cells, stages, figures):
     for stage in stages:
         if stage not in figures:
             continue
-        ports = log_sum(figures, stage, "RSZ-0027") + log_sum(figures, stage, "RSZ-0028")
+        ports = log_sum(figures, stage, "port_inputs") + log_sum(figures, stage, "port_outputs")
         if ports or table[("ports", stage)]["added"]:
             check(stage, "port buffers added", table[("ports", stage)]["added"], ports)
         check(stage, "hold buffers and delay cells added",
-              table[("hold_buffer", stage)]["added"] + table[("delay", stage)]["added"], log_sum(figures, stage, "RSZ-0032"))
+              table[("hold_buffer", stage)]["added"] + table[("delay", stage)]["added"], log_sum(figures, stage, "hold_buffers"))
         clock = table[("clock", stage)]["added"] - table[("clock", stage)]["removed"]
-        tree = log_sum(figures, stage, "CTS-0018")
+        tree = log_sum(figures, stage, "tree_buffers")
         if tree or clock:
             built = (tree - log_sum(figures, stage, "sram_lead") + log_sum(figures, stage, "cts")
                      + made_at(stage, lambda name: name.startswith("sram_lead_"))

@@ -65,13 +65,13 @@ trunk-report:
 # Skew and insertion delay at both corners, one corner a session
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
-	CLOCK_CORNER=slow SIGNOFF_ROLE=slow CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
+	@CLOCK_CORNER=slow SIGNOFF_ROLE=slow CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
 	  CLOCK_SPEF=$(CHECK_SPEF_SLOW) CLOCK_LIBS="$(CHECK_CELL_SLOW) $(CHECK_SRAM_SLOW)" \
-	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/slow.log 2>&1; \
+	  $(call pnr_session,$(CHECK_THREADS),scripts/clock_report.tcl) > $(CHECKS_DIR)/clock/slow.log 2>&1; \
 	  slow=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/slow.log; \
 	CLOCK_CORNER=fast SIGNOFF_ROLE=fast CLOCK_NETLIST=$(CHECK_FINAL_NETLIST) CLOCK_SDC=$(CHECK_SDC) \
 	  CLOCK_SPEF=$(CHECK_SPEF_FAST) CLOCK_LIBS="$(CHECK_CELL_FAST) $(CHECK_SRAM_FAST)" \
-	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/fast.log 2>&1; \
+	  $(call pnr_session,$(CHECK_THREADS),scripts/clock_report.tcl) > $(CHECKS_DIR)/clock/fast.log 2>&1; \
 	  fast=$$?; grep '^clock_report' $(CHECKS_DIR)/clock/fast.log; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
@@ -87,9 +87,9 @@ SCAN_DIR ?= $(CHECKS_DIR)/scan_flush
 define scan_flush_run
 	@mkdir -p $(2)
 	$(CHECK_PYTHON) scripts/scan_flush/chains.py --netlist $(1) --output $(2)/chains.svh
-	printf '%s\n' +incdir+$(2) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL) $(1) scripts/scan_flush/tb_scan_flush.sv \
+	@printf '%s\n' +incdir+$(2) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODEL) $(1) scripts/scan_flush/tb_scan_flush.sv \
 	  > $(2)/files.f
-	$(call sim_netlist_run,$(2)/files.f,tb_scan_flush,1) > $(2)/run.log 2>&1; status=$$?; grep '^scan_flush' $(2)/run.log; \
+	@$(call sim_netlist_run,$(2)/files.f,tb_scan_flush,1) > $(2)/run.log 2>&1; status=$$?; grep '^scan_flush' $(2)/run.log; \
 	  grep -q '^scan_flush: PASS' $(2)/run.log && test $$status -eq 0
 endef
 
@@ -102,8 +102,8 @@ XCHECK_SEED ?= 1
 
 define reset_xcheck_run
 	@mkdir -p $(2)
-	printf '%s\n' $(1) scripts/reset_xcheck/tb_reset_xcheck.sv > $(2)/files.f
-	$(call sim_run,$(2)/files.f,tb_reset_xcheck,$(XCHECK_SEED)) > $(2)/sim.log 2>&1; status=$$?; \
+	@printf '%s\n' $(1) scripts/reset_xcheck/tb_reset_xcheck.sv > $(2)/files.f
+	@$(call sim_run,$(2)/files.f,tb_reset_xcheck,$(XCHECK_SEED)) > $(2)/sim.log 2>&1; status=$$?; \
 	  grep 'reset_xcheck' $(2)/sim.log | head -20; \
 	  grep -q 'reset_xcheck: PASS' $(2)/sim.log && test $$status -eq 0
 endef
@@ -118,7 +118,7 @@ CROSSBAR_ORDER_DIR ?= $(CHECKS_DIR)/crossbar_order
 
 crossbar-order:
 	@rm -rf $(CROSSBAR_ORDER_DIR); mkdir -p $(CROSSBAR_ORDER_DIR)
-	$(call bench_variant_run,CROSSBAR_ORDER_CHECK,,$(CROSSBAR_ORDER_DIR))
+	@$(call bench_variant_run,CROSSBAR_ORDER_CHECK,,$(CROSSBAR_ORDER_DIR))
 	@for log in $(CROSSBAR_ORDER_DIR)/run*.log; do \
 	  grep -q 'crossbar order check on' $$log || { echo "crossbar_order: FAIL the check was not compiled into $$log"; exit 1; }; \
 	done
@@ -166,9 +166,9 @@ trunk-report-gate-case:
 	  --report $(SELFTEST_DIR)/trunks_gate.txt
 
 clock-report-case:
-	CLOCK_CORNER=slow CLOCK_TOP=skewed CLOCK_SRAM_PINS=0 CLOCK_NETLIST=tests/cases/clock/skewed.v \
+	@CLOCK_CORNER=slow CLOCK_TOP=skewed CLOCK_SRAM_PINS=0 CLOCK_NETLIST=tests/cases/clock/skewed.v \
 	  CLOCK_SDC=tests/cases/clock/skewed.sdc CLOCK_LIBS="$(CHECK_CELL_SLOW)" \
-	  $(PNR) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl
+	  $(call pnr_session,$(CHECK_THREADS),scripts/clock_report.tcl)
 
 gating-share-case:
 	$(CHECK_PYTHON) scripts/gating_share.py --netlist tests/cases/gating/ungated.v --top ungated \
@@ -203,5 +203,5 @@ crossbar-order-case:
 	@rm -rf $(SELFTEST_DIR)/crossbar; mkdir -p $(SELFTEST_DIR)/crossbar
 	sed "s/(request != 8'h00) && (limit/1'b0 && (limit/" rtl/rr_arbiter.sv > $(SELFTEST_DIR)/crossbar/rr_arbiter.sv
 	grep -q "pointer_step = 1'b0" $(SELFTEST_DIR)/crossbar/rr_arbiter.sv
-	$(call bench_variant_run,CROSSBAR_ORDER_CHECK,rtl/rr_arbiter.sv=$(SELFTEST_DIR)/crossbar/rr_arbiter.sv,$(SELFTEST_DIR)/crossbar); \
+	@$(call bench_variant_run,CROSSBAR_ORDER_CHECK,rtl/rr_arbiter.sv=$(SELFTEST_DIR)/crossbar/rr_arbiter.sv,$(SELFTEST_DIR)/crossbar); \
 	  status=$$?; grep -h 'arbiter: requests' $(SELFTEST_DIR)/crossbar/run*.log | head -3; exit $$status

@@ -124,10 +124,10 @@ $(HANDOFF_DIR)/checks/equiv.txt: $(HANDOFF_DIR)/$(DESIGN_NAME).v $(RTL_FILES)
 $(HANDOFF_DIR)/checks/liberty_%.txt: $(HANDOFF_DIR)/lib/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef \
     $(HANDOFF_DIR)/$(DESIGN_NAME).v constraints/grade/long_life.tcl scripts/handoff_liberty.py scripts/handoff_liberty.tcl
 	@mkdir -p $(@D)
-	$(HANDOFF_PYTHON) scripts/handoff_liberty.py --corner $* --role $(HANDOFF_ROLE_$*) --view $< \
+	@$(HANDOFF_PYTHON) scripts/handoff_liberty.py --corner $* --role $(HANDOFF_ROLE_$*) --view $< \
 	  --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --spef $(word 2,$^) --libs "$(VIEW_LIBS_$*)" \
 	  --grade constraints/grade/long_life.tcl $(foreach port,$(HANDOFF_PORTS),--port '$(port)') \
-	  --lefs "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" --block-timer "$(PNR) -threads $(HANDOFF_THREADS)" \
+	  --lefs "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" --block-timer "$(call pnr_timer,$(HANDOFF_THREADS))" \
 	  --view-timer $(HANDOFF_STA) --tolerance $(HANDOFF_TOLERANCE) --out $(HANDOFF_WORK)/liberty_$*
 	cp $(HANDOFF_WORK)/liberty_$*/liberty_$*.txt $@
 

@@ -20,7 +20,7 @@ HOLD_TRACE_REFERENCE_STAGES ?= $(foreach stage,cts route eco,build/$(DESIGN_NAME
   $(foreach stage,route final,$(HOLD_TRACE_REFERENCE)/$(stage)/$(DESIGN_NAME).def)
 
 # Sign-off's timer, Liberty files and corners, as the path group report reads them
-HOLD_TRACE_STA       ?= openroad -no_init -no_splash -threads $(HOLD_TRACE_THREADS)
+HOLD_TRACE_STA       ?= openroad -no_init -no_splash -threads $(HOLD_TRACE_THREADS) -exit
 HOLD_TRACE_LEFS      ?= $(PATH_GROUPS_LEFS)
 HOLD_TRACE_SLOW_LIBS ?= $(PATH_GROUPS_SLOW_LIBS)
 HOLD_TRACE_FAST_LIBS ?= $(PATH_GROUPS_FAST_LIBS)
@@ -36,13 +36,13 @@ HOLD_TRACE_SIGNOFF_FAST_TSV  = $(HOLD_TRACE_SIGNOFF)/timing/func/$(HOLD_TRACE_FA
 HOLD_TRACE_FINAL_SPEFS = HOLD_TRACE_SPEF_SLOW=$(HOLD_TRACE_SIGNOFF_SLOW_SPEF) \
   HOLD_TRACE_SPEF_FAST=$(HOLD_TRACE_SIGNOFF_FAST_SPEF)
 
-# One timing session: point, settings, timer
+# One timing session: point, settings, timer that runs a script to its end
 define hold_trace_session
 	@echo "hold_trace: session $(1)"
 	@CORE_PERIOD_NS=$(HOLD_TRACE_PERIOD) FLOW_THREADS=$(HOLD_TRACE_THREADS) STAGE_EXTRA_TCL= \
 	  HOLD_TRACE_POINT=$(1) HOLD_TRACE_OUT=$(HOLD_TRACE_DIR)/$(1).tsv HOLD_TRACE_WORST=$(HOLD_TRACE_COUNT) \
 	  HOLD_TRACE_ENDS=$(HOLD_TRACE_DIR)/ends.txt $(2) \
-	  $(3) -exit scripts/hold_trace.tcl > $(HOLD_TRACE_DIR)/$(1).log 2>&1 \
+	  $(3) scripts/hold_trace.tcl > $(HOLD_TRACE_DIR)/$(1).log 2>&1 \
 	  || { grep -h '^hold_trace: FAIL' $(HOLD_TRACE_DIR)/$(1).log || tail -n 20 $(HOLD_TRACE_DIR)/$(1).log; exit 1; }
 	@grep -h '^$(1): .*corner\|^hold_trace: .* hold cells traced' $(HOLD_TRACE_DIR)/$(1).log
 endef
@@ -59,7 +59,7 @@ define hold_trace_stage
 	@env $(HOLD_TRACE_STAGE_SETTINGS) STAGE_EXTRA_TCL=scripts/hold_trace.tcl HOLD_TRACE_STAGE_TCL=$(HOLD_TRACE_STAGE_TCL) \
 	  HOLD_TRACE_IN_STAGE=1 HOLD_TRACE_DIR=$(HOLD_TRACE_DIR) HOLD_TRACE_ENDS=$(HOLD_TRACE_DIR)/ends.txt \
 	  HOLD_TRACE_WORST=$(HOLD_TRACE_COUNT) FLOW_THREADS=$(HOLD_TRACE_THREADS) STAGE_DIR=$(HOLD_TRACE_DIR)/stages/$(1) \
-	  $(3)=$(2) $(PNR) -exit flow/$(1).tcl > $(HOLD_TRACE_DIR)/stages/$(1)/$(1).log 2>&1 \
+	  $(3)=$(2) $(call pnr_script,flow/$(1).tcl) > $(HOLD_TRACE_DIR)/stages/$(1)/$(1).log 2>&1 \
 	  || { grep -h '^hold_trace: FAIL' $(HOLD_TRACE_DIR)/stages/$(1)/$(1).log || tail -n 20 $(HOLD_TRACE_DIR)/stages/$(1)/$(1).log; exit 1; }
 	@$(HOLD_TRACE_PYTHON) scripts/hold_trace.py same-layout --build-def $(HOLD_TRACE_BUILD)/$(1)/$(DESIGN_NAME).def \
 	  --rerun-def $(HOLD_TRACE_DIR)/stages/$(1)/$(DESIGN_NAME).def
@@ -88,34 +88,34 @@ hold-trace-stages: $(HOLD_TRACE_DIR)/ends.txt
 	$(call hold_trace_stage,eco,$(HOLD_TRACE_BUILD)/route/$(DESIGN_NAME).odb,ROUTED_ODB)
 
 hold-trace-sessions: $(HOLD_TRACE_DIR)/ends.txt
-	$(call hold_trace_session,cts,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/cts/$(DESIGN_NAME).odb \
-	  HOLD_TRACE_PARASITICS=placement,$(PNR))
-	$(call hold_trace_session,global_route,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/cts/$(DESIGN_NAME).odb \
-	  HOLD_TRACE_PARASITICS=global_routing,$(PNR))
-	$(call hold_trace_session,global_route_repair,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/route/$(DESIGN_NAME).odb \
-	  HOLD_TRACE_PARASITICS=global_routing,$(PNR))
-	$(call hold_trace_session,eco_before,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/route/$(DESIGN_NAME).odb \
-	  HOLD_TRACE_PARASITICS=extraction,$(PNR))
-	$(call hold_trace_session,eco_after,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/eco/$(DESIGN_NAME).odb \
-	  HOLD_TRACE_PARASITICS=extraction,$(PNR))
-	$(call hold_trace_session,final,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
+	@$(call hold_trace_session,cts,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/cts/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_PARASITICS=placement,$(PNR_EXIT))
+	@$(call hold_trace_session,global_route,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/cts/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_PARASITICS=global_routing,$(PNR_EXIT))
+	@$(call hold_trace_session,global_route_repair,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/route/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_PARASITICS=global_routing,$(PNR_EXIT))
+	@$(call hold_trace_session,eco_before,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/route/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_PARASITICS=extraction,$(PNR_EXIT))
+	@$(call hold_trace_session,eco_after,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/eco/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_PARASITICS=extraction,$(PNR_EXIT))
+	@$(call hold_trace_session,final,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
 	  HOLD_TRACE_PARASITICS=spef HOLD_TRACE_SPEF=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).spef HOLD_TRACE_CELLS=1 \
-	  HOLD_TRACE_ALL=1,$(PNR))
-	$(call hold_trace_session,final_signoff_nominal,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
-	  HOLD_TRACE_PARASITICS=spef HOLD_TRACE_SPEF=$(HOLD_TRACE_SIGNOFF_NOMINAL_SPEF),$(PNR))
-	$(call hold_trace_session,final_signoff_spef,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
-	  HOLD_TRACE_PARASITICS=spef $(HOLD_TRACE_FINAL_SPEFS),$(PNR))
-	$(call hold_trace_session,final_signoff_libs,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_ALL=1,$(PNR_EXIT))
+	@$(call hold_trace_session,final_signoff_nominal,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_PARASITICS=spef HOLD_TRACE_SPEF=$(HOLD_TRACE_SIGNOFF_NOMINAL_SPEF),$(PNR_EXIT))
+	@$(call hold_trace_session,final_signoff_spef,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_PARASITICS=spef $(HOLD_TRACE_FINAL_SPEFS),$(PNR_EXIT))
+	@$(call hold_trace_session,final_signoff_libs,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
 	  HOLD_TRACE_PARASITICS=spef $(HOLD_TRACE_FINAL_SPEFS) \
-	  SLOW_LIBS="$(HOLD_TRACE_SLOW_LIBS)" FAST_LIBS="$(HOLD_TRACE_FAST_LIBS)",$(PNR))
-	$(call hold_trace_session,signoff_fast,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
+	  SLOW_LIBS="$(HOLD_TRACE_SLOW_LIBS)" FAST_LIBS="$(HOLD_TRACE_FAST_LIBS)",$(PNR_EXIT))
+	@$(call hold_trace_session,signoff_fast,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
 	  HOLD_TRACE_SETUP=signoff HOLD_TRACE_CORNER=fast HOLD_TRACE_PARASITICS=spef \
 	  HOLD_TRACE_SPEF=$(HOLD_TRACE_SIGNOFF_FAST_SPEF) HOLD_TRACE_LEFS="$(HOLD_TRACE_LEFS)" \
-	  HOLD_TRACE_LIBS="$(HOLD_TRACE_FAST_LIBS)",$(PNR))
-	$(call hold_trace_session,signoff_slow,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
+	  HOLD_TRACE_LIBS="$(HOLD_TRACE_FAST_LIBS)",$(PNR_EXIT))
+	@$(call hold_trace_session,signoff_slow,HOLD_TRACE_ODB=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).odb \
 	  HOLD_TRACE_SETUP=signoff HOLD_TRACE_CORNER=slow HOLD_TRACE_PARASITICS=spef \
 	  HOLD_TRACE_SPEF=$(HOLD_TRACE_SIGNOFF_SLOW_SPEF) HOLD_TRACE_LEFS="$(HOLD_TRACE_LEFS)" \
-	  HOLD_TRACE_LIBS="$(HOLD_TRACE_SLOW_LIBS)",$(PNR))
+	  HOLD_TRACE_LIBS="$(HOLD_TRACE_SLOW_LIBS)",$(PNR_EXIT))
 	$(call hold_trace_session,sta_final,HOLD_TRACE_DEF=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).def \
 	  HOLD_TRACE_PARASITICS=spef HOLD_TRACE_SPEF=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).spef,$(HOLD_TRACE_STA))
 	$(call hold_trace_session,sta_signoff_fast,HOLD_TRACE_DEF=$(HOLD_TRACE_BUILD)/final/$(DESIGN_NAME).def \
@@ -126,6 +126,6 @@ hold-trace-sessions: $(HOLD_TRACE_DIR)/ends.txt
 	  HOLD_TRACE_SETUP=signoff HOLD_TRACE_CORNER=slow HOLD_TRACE_PARASITICS=spef \
 	  HOLD_TRACE_SPEF=$(HOLD_TRACE_SIGNOFF_SLOW_SPEF) HOLD_TRACE_LEFS="$(HOLD_TRACE_LEFS)" \
 	  HOLD_TRACE_LIBS="$(HOLD_TRACE_SLOW_LIBS)",$(HOLD_TRACE_STA))
-	$(call hold_trace_session,reference,HOLD_TRACE_ODB=$(HOLD_TRACE_REFERENCE)/final/$(DESIGN_NAME).odb \
+	@$(call hold_trace_session,reference,HOLD_TRACE_ODB=$(HOLD_TRACE_REFERENCE)/final/$(DESIGN_NAME).odb \
 	  HOLD_TRACE_PARASITICS=spef HOLD_TRACE_SPEF=$(HOLD_TRACE_REFERENCE)/final/$(DESIGN_NAME).spef \
-	  HOLD_TRACE_CELLS=1 HOLD_TRACE_ENDS= CORE_PERIOD_NS=$(HOLD_TRACE_REFERENCE_PERIOD),$(PNR))
+	  HOLD_TRACE_CELLS=1 HOLD_TRACE_ENDS= CORE_PERIOD_NS=$(HOLD_TRACE_REFERENCE_PERIOD),$(PNR_EXIT))

@@ -36,24 +36,24 @@ SRAM_POWER_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_
 
 # Sustained traffic of the workload in each release, and its configurations
 traffic-windows: eco-source grade-source
-	$(traffic_window) --design $(TRAFFIC_DESIGN_1_0) --run $(TRAFFIC_RUN) --traffic \
+	@$(traffic_window) --design $(TRAFFIC_DESIGN_1_0) --run $(TRAFFIC_RUN) --traffic \
 	  --out $(POWER_WINDOWS_DIR)/workload_1_0 \
 	  --config $(TRAFFIC_CONFIG_1_0) --config-name flim_engine-traffic \
 	  --config-include signoff/flim_engine.toml
-	$(traffic_window) --design $(TRAFFIC_DESIGN_1_1) --run $(TRAFFIC_RUN) --traffic \
+	@$(traffic_window) --design $(TRAFFIC_DESIGN_1_1) --run $(TRAFFIC_RUN) --traffic \
 	  --out $(POWER_WINDOWS_DIR)/workload_1_1 \
 	  --config $(TRAFFIC_CONFIG_1_1) --config-name flim_engine-mem_test-traffic \
 	  --config-include signoff/flim_engine.limits.toml --config-include signoff/flim_engine.sources.toml \
 	  --config-include signoff/flim_engine-mem_test.frozen.toml \
 	  --config-include signoff/flim_engine-mem_test.common.toml \
 	  --config-design '$$eco/design.json' --config-patience 3
-	$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --run $(TRAFFIC_RUN) --traffic \
+	@$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --run $(TRAFFIC_RUN) --traffic \
 	  --out $(POWER_WINDOWS_DIR)/workload_125mhz \
 	  --config $(TRAFFIC_CONFIG_125MHZ) --config-name flim_engine-125mhz-traffic \
 	  --config-include signoff/flim_engine-125mhz.limits.toml --config-include signoff/flim_engine.sources.toml \
 	  --config-include signoff/flim_engine-125mhz.common.toml --config-include signoff/flim_engine-125mhz.vars.toml \
 	  --config-design '$$grade/design.json' --config-patience 3
-	$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --run $(TRAFFIC_RUN) --traffic \
+	@$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --run $(TRAFFIC_RUN) --traffic \
 	  --out $(POWER_WINDOWS_DIR)/workload_125mhz_area \
 	  --config $(TRAFFIC_CONFIG_125MHZ_AREA) --config-name flim_engine-125mhz-area-traffic \
 	  --config-include signoff/flim_engine-125mhz-area.limits.toml --config-include signoff/flim_engine.sources.toml \
@@ -62,9 +62,9 @@ traffic-windows: eco-source grade-source
 
 # One whole memory test, the window of the sign-off runs of release 1.1 and the grade
 memory-test-windows: eco-source grade-source
-	$(traffic_window) --design $(TRAFFIC_DESIGN_1_1) --from-config signoff/flim_engine-mem_test.toml \
+	@$(traffic_window) --design $(TRAFFIC_DESIGN_1_1) --from-config signoff/flim_engine-mem_test.toml \
 	  --out $(POWER_WINDOWS_DIR)/mem_test_1_1
-	$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --from-config signoff/flim_engine-125mhz-mem_test.toml \
+	@$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --from-config signoff/flim_engine-125mhz-mem_test.toml \
 	  --out $(POWER_WINDOWS_DIR)/mem_test_125mhz
 
 # Sign-off's macro power beside each window: the power runs' reports where

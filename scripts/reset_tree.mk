@@ -33,7 +33,7 @@ RESET_TREE_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 define reset_tree_session
 	@RESET_TREE_MODE=$(1) RESET_TREE_SDC=$(2) RESET_TREE_SLACK=$(3) RESET_TREE_NETLIST=$(RESET_TREE_NETLIST) \
 	  RESET_TREE_SPEF=$(RESET_TREE_SPEF) RESET_TREE_LIBS="$(RESET_TREE_LIBS)" CORE_PERIOD_NS=$(RESET_TREE_PERIOD_NS) \
-	  $(PNR) -no_init -threads $(RESET_TREE_THREADS) -exit scripts/reset_tree_check.tcl \
+	  $(call pnr_session,$(RESET_TREE_THREADS),scripts/reset_tree_check.tcl) \
 	  > $(RESET_TREE_DIR)/$(1).log 2>&1; status=$$?; grep '^reset_tree_check' $(RESET_TREE_DIR)/$(1).log; \
 	  if [ $$status -ne 0 ] && ! grep -q '^reset_tree_check: .*FAIL' $(RESET_TREE_DIR)/$(1).log; then \
 	    tail -n 5 $(RESET_TREE_DIR)/$(1).log; echo "reset_tree_check: $(1): FAIL the session ended with status $$status"; fi; \
