@@ -93,6 +93,7 @@ include scripts/checks.mk
 include scripts/reset_tree.mk
 include scripts/breakdown.mk
 include scripts/hold_trace.mk
+include scripts/hold_spread.mk
 include scripts/handoff.mk
 include scripts/path_groups.mk
 include eco/eco.mk

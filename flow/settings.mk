@@ -92,7 +92,9 @@ export MAX_UTILIZATION = 80
 # Clock tree
 # Clusters of eight at most, for the library's fanout limit; a skew bound
 # under the 0.6 ns limit leaves room for routing.
-export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none
+# Cells that the tree builder may use (empty: its own pick from the library)
+export CTS_BUF_LIST ?=
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none$(if $(strip $(CTS_BUF_LIST)), -buf_list {$(strip $(CTS_BUF_LIST))})
 export CTS_SKEW_BOUND = 0.45
 export TRUNK_NDR = build/grade/trunk_ndr.tcl
 export TRUNK_LAYERS = Metal4-Metal5
