@@ -165,12 +165,30 @@ signoff: final eco-final eco-frozen grade-final area-final
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; else echo "signoff: PASS every run has a verdict, every check passed"; fi; \
 	exit $$status
 
+# The job runner must fail on a run that is killed, times out or ends with
+# no verdict, and pass a run with one
+SIGNOFF_JOBS_SELFTEST_DIR ?= $(dir $(BUILD))signoff_jobs_selftest
+
+signoff-jobs-selftest:
+	@rm -rf $(SIGNOFF_JOBS_SELFTEST_DIR); mkdir -p $(SIGNOFF_JOBS_SELFTEST_DIR)
+	@if python3 scripts/signoff_jobs.py --jobs 2 --timeout 3 --interval 0.2 \
+	  "verdict=$(SIGNOFF_JOBS_SELFTEST_DIR)/verdict.log=echo 'SIGNOFF PASS case'" \
+	  "killed=$(SIGNOFF_JOBS_SELFTEST_DIR)/killed.log=kill -9 \$$\$$" \
+	  "slow=$(SIGNOFF_JOBS_SELFTEST_DIR)/slow.log=sleep 30" \
+	  "silent=$(SIGNOFF_JOBS_SELFTEST_DIR)/silent.log=true" > $(SIGNOFF_JOBS_SELFTEST_DIR)/runner.log 2>&1; then \
+	  cat $(SIGNOFF_JOBS_SELFTEST_DIR)/runner.log; echo "signoff_jobs: FAIL selftest: runs without a verdict passed"; exit 1; fi
+	@log=$(SIGNOFF_JOBS_SELFTEST_DIR)/runner.log; \
+	grep -q '^signoff_jobs: FAIL killed: killed by signal 9' $$log && grep -q '^signoff_jobs: FAIL slow: timed out' $$log \
+	  && grep -q '^signoff_jobs: FAIL silent: exit status 0, and no verdict line' $$log && ! grep -q 'FAIL verdict' $$log \
+	  || { cat $$log; echo "signoff_jobs: FAIL selftest: not the three failures expected"; exit 1; }; \
+	grep '^signoff_jobs: FAIL' $$log; echo "signoff_jobs: PASS selftest: the killed, timed-out and silent runs failed, the run with a verdict passed"
+
 # Continuous integration
 # CI builds in a root of its own, so that it never touches a layout that is
 # being worked on in the default build folder.
 CI_BUILD   ?= build/ci/$(TOP)
 CI_THREADS ?= 4
-CI_STEPS   := ci-signoff ci-eco-bench ci-place ci-equiv ci-early ci-floorplan ci-grade ci-area
+CI_STEPS   := ci-signoff ci-eco-bench ci-place ci-equiv ci-early ci-floorplan ci-grade ci-area signoff-jobs-selftest
 CI_MAKE     = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) FLOW_BUILD=$(CI_BUILD) \
               LAYOUT_NETLIST=$(CI_BUILD)/synth/$(TOP).v FLOW_THREADS=$(CI_THREADS) \
               SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
