@@ -144,7 +144,7 @@ SIGNOFF_CHECKS = "-k checks CHECK_LAYOUT=$(BUILD)" path-groups eco-checks eco-pa
 
 signoff: final eco-final eco-frozen grade-final area-final
 	@rm -rf $(SIGNOFF_RUN_DIR); mkdir -p $(SIGNOFF_RUN_DIR)
-	@echo "signoff: $(words $(SIGNOFF_JOB_LIST)) runs, at most $(SIGNOFF_JOBS) at once, log in $(SIGNOFF_RUN_DIR)/runs.log"
+	@echo "signoff: $(words 1.0 1.1 1.2 1.3 $(GRADE_POWER_SIGNOFFS) $(AREA_POWER_SIGNOFFS)) runs, at most $(SIGNOFF_JOBS) at once, log in $(SIGNOFF_RUN_DIR)/runs.log"
 	@status=0; \
 	python3 scripts/signoff_jobs.py --jobs $(SIGNOFF_JOBS) --timeout $(SIGNOFF_TIMEOUT) --table $(SIGNOFF_RUN_DIR)/runs.tsv \
 	  $(SIGNOFF_JOB_LIST) > $(SIGNOFF_RUN_DIR)/runs.log 2>&1 || status=1; \
