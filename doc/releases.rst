@@ -521,8 +521,9 @@ VERSION register          0x0110
 sign-off configuration    ``signoff/flim_engine-125mhz-area.toml``
 build folder              ``build/flim_engine-125mhz-area/``
 runs                      b1 and b2 (release 1.2's cells and hold), a1 to a21
-                          (attempts), s8 (sign-off), s9 (all four releases
-                          from a clean clone)
+                          (attempts), s8 (sign-off), s9 and s10 (all four
+                          releases from a clean clone), h1 (the hold
+                          padding spread)
 ========================= ===================================================
 
 ``make area-final`` builds it from release 1.2's patched sources with the
@@ -533,8 +534,10 @@ stitched together, the SRAM lead sized for 0.30 ns, hold padded from the
 global routes on, and a recovery step that gives spare setup slack back
 as area (*flim_engine specification*, section Release 1.3: area
 recovery). Sign-off gives SIGNOFF OPEN with the cell area goal as its one
-open item (run s8). Its ``--record`` row is committed, and the release
-bars were not run, since they allow nothing open.
+open item (run s8, and again in run s10 from a clean clone of commit
+9b468f7, where its record check passed). Its ``--record`` row is
+committed, and the release bars were not run, since they allow nothing
+open. Releases 1.0, 1.1 and 1.2 gave SIGNOFF PASS in the same run s10.
 
 .. image:: layout_1_3.png
    :alt: routed layout of release 1.3, the same floorplan as release 1.2
@@ -645,7 +648,14 @@ Open items
   32,832 cells (run a14, which broke the slew limit). Both stand in
   ``signoff/pending``.
 * Layouts that differ in one setting spread by about 3,000 um2 and 300
-  cells, mostly in hold cells and the clock tree.
+  cells, mostly in hold cells and the clock tree. Run h1 found the cause:
+  the clock tree builder picks a tree of buffers or of inverter pairs by
+  itself, and the pick flips with the placement. Release 1.3's inverter
+  tree reaches the clock gates 0.096 ns later than layout a19's buffer
+  tree and pads 669 hold paths on the global routes against 292. Held to
+  buffers, the same placement gives 613,233 um2, 32,927 cells and 864 hold
+  and delay cells (layout h1), but breaks the read, skew and SRAM lead
+  budgets, so release 1.3 keeps the layout of run s8.
 * The recovery step gives back only 300 to 800 um2 a layout.
 * Fast-corner hold keeps release 1.2's figure only with release 1.2's
   margin of 0.100 ns; a smaller guard would save hold cells but give up

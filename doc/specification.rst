@@ -1398,6 +1398,33 @@ the clustering stays. The tree holds 1,300 cells against 1,292, mostly
 buffers that keep the SRAM lead's feed nets within eight loads. The trunk
 report is clean with 597 trunk nets.
 
+Hold padding spread
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder is given no cell list, and it picks a tree of buffers or
+one of inverter pairs by itself; the pick flips with the placement (run
+h1). On release 1.3's placement it built inverter pairs, 10 levels and
+0.115 ns later than the buffer tree of layout a19, whose placement differs
+only in that the planned scan enable tree still took the clock gates. The
+clock then reaches the clock gates 0.096 ns later at the fast corner and
+the gate branches spread more, so 519 endpoints that a19 holds above the
+0.100 ns margin on the global routes fall under it, with their data paths
+unchanged to the picosecond and their skew 0.040 ns larger. The global
+routes pad 669 paths against 292, and the layout holds 1,224 hold and
+delay cells against 870.
+
+Held to buffers (``CTS_BUF_LIST``), the tree builder on release 1.3's
+placement pads 347 paths, and the layout (h1) holds 864 hold and delay
+cells, 32,927 placed cells and 613,233 um2. That still misses the cell
+area goal, and the buffer tree breaks three of release 1.3's budgets: the
+read at the ECO falls to +0.172 ns, the slow-corner skew at the final
+stage rises to 0.672 ns, over the 0.6 ns limit, and the largest SRAM lead
+to 0.470 ns, outside the window, because the lead's branches were sized
+on the other tree. Release 1.3 therefore keeps the signed layout of run s8
+and the builder's own pick (``CTS_BUF_LIST`` empty). A buffer tree with
+the lead's branches sized for it is the next step open on the cell area
+goal.
+
 SRAM lead window
 ~~~~~~~~~~~~~~~~
 
@@ -1447,7 +1474,8 @@ static drop, traffic / memory test    0.061% /       0.040% /
 ===================================== ============== ==============
 
 The cell area goal of 610,000 um2 and the target of 33,000 placed cells
-are not met, and stand open in ``signoff/pending``. Every other figure is
+are not met, and stand open in ``signoff/pending``; the hold padding
+spread above is as large as the area gap. Every other figure is
 inside the grade's limits, and the read, the divider and fast-corner hold
 end at or above release 1.2's. The skew rose by 0.139 ns and stays under
 the 0.6 ns limit.

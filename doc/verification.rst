@@ -301,3 +301,10 @@ release 1.2's layout, whose release net is a chain 20 deep, and ``make
 area-checks`` also runs the clock check's self-test with release 1.3's
 window on release 1.1's balanced SRAM clocks. ``make area-handoff`` holds
 release 1.3's LEF pins to release 1.2's, shape by shape.
+
+``make signoff`` runs the sign-off runs through a job runner
+(``scripts/signoff_jobs.py``) that fails the target where a run is
+killed, crashes, times out or ends with no verdict line, and names the
+run and the reason in its last lines. ``make signoff-jobs-selftest``, a
+step of ``make ci``, shows it failing on a killed run, a timed-out run and
+a run that ends with no verdict, and passing a run with one.

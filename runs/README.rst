@@ -219,7 +219,36 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - as s4, s5, s6 and s8
      - 33,756 (1.0), 35,042 (1.1), 34,992 (1.2), 33,395 (1.3)
-
+   * - m1
+     - 2b23b5f's build folder, with ``scripts/signoff_jobs.py`` of 3d627b0
+     - the four sign-off runs and four power runs, two at once, each run's peak memory and wall time; 1.0, 1.1, 1.2 PASS, 1.3 OPEN (cell area), record check passed on 1.3
+     - as s9
+     - 0.000
+     - as s9
+     - none
+     - 0
+     - as s9
+     - as s9
+   * - h1
+     - 4301b07 (scripts), layouts a19 and s8, trial layout h1
+     - the hold padding spread traced to the clock tree builder's pick of inverter pairs; one layout with buffers only, flow figures, not signed off
+     - +0.172 (h1, flow)
+     - 0.000
+     - +0.064 (h1, fast corner, flow)
+     - none
+     - not routed to sign-off
+     - 613,233 (h1) + 1,205,201 SRAM
+     - 32,927 placed (h1)
+   * - s10
+     - 9b468f7 (clean clone, releases 1.0 to 1.3)
+     - ``make signoff`` with two sign-off runs at once, 80.6 min, exit 0: the four layouts to the same final DEFs; 1.0, 1.1, 1.2 PASS, 1.3 OPEN (cell area) with its record check passed; peaks 12.8 to 13.9 GiB; every project check PASS
+     - +0.447 (1.0), +0.419 (1.1), +0.190 (1.2), +0.190 (1.3)
+     - 0.000
+     - +0.102 (1.0), +0.101 (1.1), +0.055 (1.2), +0.059 (1.3)
+     - none
+     - 0
+     - as s9
+     - as s9
 Records
 -------
 
@@ -265,3 +294,9 @@ Records
 * ``s8_release_1_3.rst``: release 1.3's sign-off, its record row, windows,
   hand-off and project checks.
 * ``s9_four_releases.rst``: releases 1.0 to 1.3 from a clean clone.
+* ``m1_signoff_memory.rst``: the peak memory and wall time of each
+  sign-off and power run, and the default of ``SIGNOFF_JOBS``.
+* ``h1_hold_spread.rst``: the cause of release 1.3's hold padding spread,
+  and the one layout with the fix.
+* ``s10_four_releases.rst``: releases 1.0 to 1.3 from a clean clone, two
+  sign-off runs at once, with each run's peak memory and wall time.

@@ -125,7 +125,9 @@ s8). A branch of ``sg13g2_buf_4`` leads by 0.43 ns and one of
 size whose lead comes nearest 0.30 ns (all four took ``sg13g2_buf_8`` in
 run s8). Run s8's layout padded 669 hold paths on the global routes where
 run a19 padded 292, with no setting between them that bears on hold: that
-spread is the one noted below.
+spread is the one noted below. Run h1 traced it to the clock tree
+builder, which took inverter pairs on s8's placement and buffers on
+a19's; the inverter tree reaches the clock gates 0.096 ns later.
 
 What was not reached
 --------------------
