@@ -70,17 +70,26 @@ views: $(VIEW_LIBS_FILES)
 gds: $(FINAL_GDS)
 sources: $(SOURCES_TOML)
 
+# The floorplan is redone when the content of its inputs or settings changes
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) $(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_ROWS) $(CORE_MARGIN) $(KEEPOUT_HALO) $(KEEPOUT_SIZE) \
+  $(MACRO_CHANNEL) $(MACRO_PAIR_GAP) $(CHANNEL_MOUTH_DEPTH) $(CELL_AREA_OVERRIDE) $(MACRO_ROW_HALO) \
+  $(SOUTH_PIN_LAYER) $(SIDE_PIN_LAYER) $(CLOCK_PIN_LAYER) $(TRACK_PITCH_X) $(TRACK_PITCH_Y) \
+  $(RAIL_WIDTH) $(M5_STRAP_WIDTH) $(M5_STRAP_OFFSET) $(M5_STRAP_PITCH) $(TM1_STRAP_WIDTH) $(TM1_STRAP_PITCH) $(TM1_STRAP_OFFSET)
+
+$(FLOORPLAN_DIR)/inputs.sha: FORCE
+	$(call input_hash,$(LAYOUT_NETLIST) scripts/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(FLOORPLAN_SETTINGS))
+
 # Outline, macros, keep-out and pins from the netlist
-$(FLOORPLAN_DIR)/plan.tcl: $(LAYOUT_NETLIST) scripts/floorplan.py flow/settings.mk
+$(FLOORPLAN_DIR)/plan.tcl: $(FLOORPLAN_DIR)/inputs.sha
 	mkdir -p $(@D)
 	python3 scripts/floorplan.py --netlist $(LAYOUT_NETLIST) --top $(DESIGN_NAME) \
 	  --lef $(CELL_LEF) --macro-lef $(SRAM_LEF) --output $@ \
 	  --utilization $(CORE_UTILIZATION) --aspect $(DIE_ASPECT) --rows $(CORE_ROWS) --core-margin $(CORE_MARGIN) \
-	  --keepout-halo $(KEEPOUT_HALO) --channel $(MACRO_CHANNEL) --pair-gap $(MACRO_PAIR_GAP) \
+	  --keepout-halo $(KEEPOUT_HALO)$(if $(strip $(KEEPOUT_SIZE)), --keepout-size $(KEEPOUT_SIZE)) --channel $(MACRO_CHANNEL) --pair-gap $(MACRO_PAIR_GAP) \
 	  --mouth-depth $(CHANNEL_MOUTH_DEPTH) --cell-area $(CELL_AREA_OVERRIDE) \
 	  --south-layer $(SOUTH_PIN_LAYER) --side-layer $(SIDE_PIN_LAYER) --clock-layer $(CLOCK_PIN_LAYER)
 
-$(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/plan.tcl $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+$(FLOORPLAN_ODB): $(FLOORPLAN_DIR)/plan.tcl
 	@PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl STAGE_DIR=$(FLOORPLAN_DIR) \
 	  $(call pnr_script,flow/floorplan.tcl) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || (tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1)

@@ -37,8 +37,9 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 # Metal5 straps run between the rails, so the rails' via stacks pass them.
 add_pdn_stripe -grid core -layer Metal5 -width $::env(M5_STRAP_WIDTH) -pitch $::env(M5_STRAP_PITCH) \
     -offset $::env(M5_STRAP_OFFSET)
+set tm1_offset [expr {$::env(TM1_STRAP_OFFSET) eq "" ? $::env(TM1_STRAP_PITCH) / 4 : $::env(TM1_STRAP_OFFSET)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) -pitch $::env(TM1_STRAP_PITCH) \
-    -offset [expr {$::env(TM1_STRAP_PITCH) / 4}]
+    -offset $tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

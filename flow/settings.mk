@@ -46,6 +46,9 @@ export DIE_ASPECT = 2.0
 export CORE_ROWS = 351
 export CORE_MARGIN = 10.0
 export KEEPOUT_HALO = 20.0
+# Keep-out width and height in um (empty: a quarter of the die's width by a
+# third of its height)
+export KEEPOUT_SIZE ?=
 export MACRO_CHANNEL = 120.0
 export MACRO_PAIR_GAP = 20.0
 # Rows stop 3 um short of the SRAMs, so that the cells' n-well stays 1.8 um
@@ -67,6 +70,8 @@ export M5_STRAP_OFFSET = 1.28
 export M5_STRAP_PITCH = 45.36
 export TM1_STRAP_WIDTH = 4.0
 export TM1_STRAP_PITCH = 37.8
+# TopMetal1 strap offset from the core's west edge (empty: a quarter pitch)
+export TM1_STRAP_OFFSET ?=
 
 # Scan
 export SCAN_CORE_CHAINS = 7

@@ -31,6 +31,9 @@ def parse_arguments():
                         help="fixed number of rows; 0 solves them for the utilization")
     parser.add_argument("--core-margin", type=float, default=10.0)
     parser.add_argument("--keepout-halo", type=float, default=20.0)
+    parser.add_argument("--keepout-size", type=float, nargs=2, default=None, metavar=("WIDTH", "HEIGHT"),
+                        help="keep-out width and height in um; the default is a quarter of the die's width "
+                             "by a third of its height")
     parser.add_argument("--channel", type=float, default=120.0)
     parser.add_argument("--pair-gap", type=float, default=20.0)
     parser.add_argument("--mouth-depth", type=float, default=0.0)
@@ -166,13 +169,21 @@ def read_netlist(path, top, sizes):
     return ports, cell_area, cell_count, macros
 
 
+# Keep-out size of a die: its own size where given, else its fractions
+def keepout_size(args, width, height):
+    if args.keepout_size is not None:
+        return args.keepout_size[0], args.keepout_size[1]
+    return width / 4, height / 3
+
+
 # Solve the die height for the target utilization
 def solve_height(args, used_area):
     def free_area(height):
         width = args.aspect * height
         margin = args.core_margin
         core = (width - 2 * margin) * (height - 2 * margin)
-        keepout = (width / 4 + args.keepout_halo - margin) * (height / 3 + args.keepout_halo - margin)
+        keepout_width, keepout_height = keepout_size(args, width, height)
+        keepout = (keepout_width + args.keepout_halo - margin) * (keepout_height + args.keepout_halo - margin)
         return core - keepout
 
     low, high = 100.0, 10000.0
@@ -247,7 +258,11 @@ def main():
 
     # Keep-out in the southwest corner
     halo = to_nm(args.keepout_halo)
-    keepout = (0, 0, to_nm(die_width / 4 / NM), to_nm(die_height / 3 / NM))
+    keepout_width, keepout_height = keepout_size(args, die_width / NM, die_height / NM)
+    keepout = (0, 0, to_nm(keepout_width), to_nm(keepout_height))
+    print(f"floorplan: keep-out {um(keepout[2])} x {um(keepout[3])} um "
+          f"({'its own size' if args.keepout_size is not None else 'a quarter by a third of the die'}), "
+          f"halo {um(halo)} um")
     keepout_halo = (0, 0, keepout[2] + halo, keepout[3] + halo)
 
     # Macro row along the north edge, pushed east
