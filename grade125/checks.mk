@@ -21,7 +21,7 @@ GRADE_SPEF_FAST ?= $(GRADE_BUILD)/signoff/parasitics/fast_1p32V_m40C.spef
 
 # Placed layout against the floorplan targets and release 1.1's outline and pins
 grade-check-floorplan:
-	$(GRADE_CHECK_RUN) check-floorplan CHECK_LAYOUT=$(GRADE_BUILD) CHECK_FLOORPLAN_REFERENCE=$(GRADE_REFERENCE_DEF)
+	$(GRADE_CHECK_RUN) check-floorplan CHECK_LAYOUT=$(GRADE_BUILD) CHECK_FLOORPLAN_REFERENCE=$(GRADE_REFERENCE_DEF) CHECK_FLOORPLAN_ARGS="$(CHECK_FLOORPLAN_ARGS)"
 
 # Skew and insertion at both corners, and the lead window at the slow corner
 # An empty window would quietly bring back release 1.0's lead rule, so it

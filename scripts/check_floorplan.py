@@ -17,6 +17,8 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.002
 CLOCK_PIN_REACH = 40.0
 MACRO_NORTH_REACH = 20.0
+# One DEF unit at 1000 a micron, for sizes that are given rounded to it
+SIZE_TOLERANCE = 0.005
 
 
 class CheckError(Exception):
@@ -255,7 +257,7 @@ def parse_routing(words, index, layout, special, net_name, default_width):
 def read_def(path, lef):
     tokens = tokens_of(path)
     layout = {"dbu": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "special": {}, "rows": [],
-              "blockages": [], "ndr": {}, "via_layers": dict(lef["vias"]), "path": path}
+              "blockages": [], "placement_blockages": [], "ndr": {}, "via_layers": dict(lef["vias"]), "path": path}
     index = 0
     while index < len(tokens):
         token = tokens[index]
@@ -350,6 +352,8 @@ def read_def(path, lef):
         elif token == "BLOCKAGES":
             items, index = statements(tokens, index + 3)
             layout["blockages"] = [" ".join(words) for words in items]
+            for words in items:
+                layout["placement_blockages"].extend(read_placement_blockage(words, layout["dbu"]))
         elif token in ("NETS", "SPECIALNETS"):
             special = token == "SPECIALNETS"
             items, index = statements(tokens, index + 3)
@@ -360,6 +364,20 @@ def read_def(path, lef):
     if layout["die"] is None:
         raise CheckError(f"{path}: no DIEAREA")
     return layout
+
+
+# Rectangles of a placement blockage, each with whether it is hard
+def read_placement_blockage(words, dbu):
+    if words[1:2] != ["PLACEMENT"]:
+        return []
+    hard = not any(word in ("SOFT", "PARTIAL") for word in words)
+    boxes = []
+    for position, word in enumerate(words):
+        if word == "RECT":
+            points, _ = read_points(words, position + 1)
+            (ax, ay), (bx, by) = [(int(point[0]), int(point[1])) for point in points[:2]]
+            boxes.append(((min(ax, bx) / dbu, min(ay, by) / dbu, max(ax, bx) / dbu, max(ay, by) / dbu), hard))
+    return boxes
 
 
 def read_net(words, layout, lef, special):
@@ -447,6 +465,11 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def covers(outer, inner, tolerance=SIZE_TOLERANCE):
+    return outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance \
+        and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance
+
+
 def shape_layers(shape):
     return shape["layers"] if shape["kind"] == "via" else [shape["layer"]]
 
@@ -494,9 +517,10 @@ def synthesized_area(report_path, plan_path):
 
 # Checks
 class Checker:
-    def __init__(self, layout, lef):
+    def __init__(self, layout, lef, keepout_size=None):
         self.layout = layout
         self.lef = lef
+        self.keepout_size = keepout_size
         self.failures = []
         self.passes = 0
 
@@ -508,8 +532,13 @@ class Checker:
         else:
             self.failures.append(item)
 
+    # Keep-out at the southwest corner, by its own size where given, else a
+    # quarter of the die's width by a third of its height
     def regions(self):
         x1, y1, x2, y2 = self.layout["die"]
+        if self.keepout_size is not None:
+            width, height = self.keepout_size
+            return (x1, y1, x1 + width, y1 + height)
         keepout = (x1, y1, x1 + (x2 - x1) / 4, y1 + (y2 - y1) / 3)
         return keepout
 
@@ -519,6 +548,19 @@ class Checker:
         target = float(settings.get("DIE_ASPECT", "0") or 0)
         self.verdict("aspect", abs(aspect - 2.0) <= 2.0 * ASPECT_TOLERANCE and target == 2.0,
                      f"die {x2 - x1:.2f} x {y2 - y1:.2f} um, {aspect:.4f}:1 (settings DIE_ASPECT {target})")
+
+    def check_fixed_outline(self, rows, width, height):
+        x1, y1, x2, y2 = self.layout["die"]
+        core = self.core_box()
+
+        # Rows are cut around the keep-out and the SRAMs, so count their heights
+        row_origins = sorted({round(row[1], 3) for row in self.layout["rows"]})
+        ok = len(row_origins) == rows and abs(x2 - x1 - width) <= SIZE_TOLERANCE \
+            and abs(y2 - y1 - height) <= SIZE_TOLERANCE
+        self.verdict("fixed outline", ok,
+                     f"{len(row_origins)} rows in {len(self.layout['rows'])} pieces, die {x2 - x1:.2f} x {y2 - y1:.2f} um, "
+                     f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um; "
+                     f"fixed at {rows} rows, die {width:.2f} x {height:.2f} um")
 
     def check_utilization(self, settings, used_area, source, halo, fixed_outline=False):
         core = self.core_box()
@@ -590,6 +632,19 @@ class Checker:
                      + (f", e.g. {grid_in[:3]}" if grid_in else ""))
         self.verdict("keep-out halo grid", not grid_halo, f"{len(grid_halo)} grid shapes in the halo"
                      + (f", e.g. {grid_halo[:3]}" if grid_halo else ""))
+
+    def check_keepout_rows(self, halo):
+        keepout = self.regions()
+        halo_box = tuple(round(value, 3) for value in (keepout[0], keepout[1], keepout[2] + halo, keepout[3] + halo))
+        rows_in = [fmt_box(row) for row in self.layout["rows"] if overlaps(row, halo_box)]
+        hard = [box for box, is_hard in self.layout["placement_blockages"] if is_hard]
+        covering = [box for box in hard if covers(box, halo_box)]
+        self.verdict("keep-out rows", not rows_in and bool(covering),
+                     f"{len(rows_in)} rows in the halo box {fmt_box(halo_box, 2)}"
+                     + (f", e.g. {rows_in[:3]}" if rows_in else "")
+                     + (f"; covered by the placement blockage {fmt_box(covering[0], 2)}" if covering else
+                        f"; none of the {len(hard)} hard placement blockages covers it"
+                        + (f", e.g. {', '.join(fmt_box(box, 2) for box in hard[:3])}" if hard else "")))
 
     def pin_place(self, name):
         pin = self.layout["pins"][name]
@@ -698,7 +753,15 @@ class Checker:
                     used.append(f"pin {name}")
         self.verdict("TopMetal2", not used, f"{len(used)} shapes on TopMetal2" + (f", e.g. {sorted(set(used))[:3]}" if used else ""))
 
-    def check_reference(self, reference, sram_master):
+    def check_reference(self, reference, sram_master, scope="all"):
+        if scope == "pins":
+            print("check_floorplan: note reference scope pins: the pin sides and the order along each side "
+                  "are held, the outline, rows, SRAMs, blockages and pin positions are not")
+        else:
+            self.check_reference_outline(reference, sram_master)
+        self.check_reference_pins(reference)
+
+    def check_reference_outline(self, reference, sram_master):
         same_die = self.layout["die"] == reference.layout["die"]
         same_rows = sorted(self.layout["rows"]) == sorted(reference.layout["rows"])
         x1, y1, x2, y2 = self.layout["die"]
@@ -722,7 +785,8 @@ class Checker:
                      + (f"; SRAMs placed otherwise: {moved[:3]}" if moved else "")
                      + (f"; blockages in one only: {extra[:3]}" if extra else ""))
 
-        # Pin sides and the order along each side
+    # Pin sides and the order along each side
+    def check_reference_pins(self, reference):
         def sides(checker):
             placed = {}
             for name, pin in checker.layout["pins"].items():
@@ -767,8 +831,8 @@ class Checker:
                      + (f"; {out_of_order[:4]}" if out_of_order else ""))
 
 
-def fmt_box(box):
-    return "(" + " ".join(f"{value:.1f}" for value in box) + ")"
+def fmt_box(box, digits=1):
+    return "(" + " ".join(f"{value:.{digits}f}" for value in box) + ")"
 
 
 # Scan chains
@@ -987,7 +1051,21 @@ def main():
     parser.add_argument("--sram", default="RM_IHPSG13_2P_512x32_c2_bm_bist")
     parser.add_argument("--unstitched-ok", action="store_true")
     parser.add_argument("--reference", help="DEF of a layout whose outline, SRAM keep-out and pins must be kept")
+    parser.add_argument("--reference-scope", choices=("all", "pins"), default="all",
+                        help="pins: hold only the reference's pin sides and the order along each side")
+    parser.add_argument("--keepout-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep-out size in um (default a quarter of the die's width by a third of its height)")
+    parser.add_argument("--fixed-outline", nargs=3, metavar=("ROWS", "DIE_WIDTH", "DIE_HEIGHT"),
+                        help="rows and die size in um that the outline is fixed at")
     args = parser.parse_args()
+    if args.reference_scope != "all" and not args.reference:
+        parser.error("--reference-scope needs --reference")
+    fixed_outline = None
+    if args.fixed_outline:
+        try:
+            fixed_outline = (int(args.fixed_outline[0]), float(args.fixed_outline[1]), float(args.fixed_outline[2]))
+        except ValueError:
+            parser.error(f"--fixed-outline takes a row count and the die width and height: {args.fixed_outline}")
 
     try:
         print(f"check_floorplan: reading {len(args.lef)} LEF files")
@@ -1000,7 +1078,7 @@ def main():
         if not layout["components"] or not layout["pins"]:
             raise CheckError("the DEF holds no components or no pins")
 
-        checker = Checker(layout, lef)
+        checker = Checker(layout, lef, args.keepout_size)
         reference = None
         if args.reference:
             print(f"check_floorplan: reading the reference {args.reference}")
@@ -1008,16 +1086,23 @@ def main():
         halo = float(settings.get("KEEPOUT_HALO", "20") or 20)
         if halo != 20.0:
             checker.verdict("halo setting", False, f"KEEPOUT_HALO {halo}, planned 20 um")
+        if args.keepout_size:
+            print(f"check_floorplan: keep-out {args.keepout_size[0]:.2f} x {args.keepout_size[1]:.2f} um by its own size, "
+                  f"halo {halo:.0f} um")
 
         used_area, source = synthesized_area(args.synth_report, args.floorplan_record)
         checker.check_outline(settings)
-        checker.check_utilization(settings, used_area, source, halo, fixed_outline=reference is not None)
+        if fixed_outline:
+            checker.check_fixed_outline(*fixed_outline)
+        checker.check_utilization(settings, used_area, source, halo,
+                                  fixed_outline=reference is not None or fixed_outline is not None)
         checker.check_keepout(halo)
+        checker.check_keepout_rows(halo)
         checker.check_pins(halo)
         checker.check_macros(args.sram)
         checker.check_layers(settings)
         if reference is not None:
-            checker.check_reference(reference, args.sram)
+            checker.check_reference(reference, args.sram, args.reference_scope)
         check_chains(checker, args.unstitched_ok)
     except CheckError as error:
         print(f"check_floorplan: ERROR {error}")

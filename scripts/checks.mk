@@ -55,7 +55,7 @@ CHECK_FLOORPLAN_REFERENCE ?=
 check-floorplan:
 	$(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) $(CHECK_LEF_ARGS) \
 	  --settings $(CHECK_SETTINGS) --synth-report $(CHECK_SYNTH_REPORT) --sram $(CHECK_SRAM)$(if $(CHECK_FLOORPLAN_REFERENCE), \
-	  --reference $(CHECK_FLOORPLAN_REFERENCE))
+	  --reference $(CHECK_FLOORPLAN_REFERENCE))$(if $(strip $(CHECK_FLOORPLAN_ARGS)), $(CHECK_FLOORPLAN_ARGS))
 
 # Trunk layers and widths on the routed layout
 trunk-report:
