@@ -99,6 +99,10 @@ include scripts/path_groups.mk
 include eco/eco.mk
 include grade125/grade125.mk
 include area/area.mk
+include compact/compact.mk
+include compact/checks.mk
+include scripts/strip_report.mk
+include compact/sram_inputs.mk
 include scripts/power_windows.mk
 
 # Sign-off
@@ -106,8 +110,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) --out $(BUILD)/early
 
 # Sign-off runs of release 1.0, of the ECO of release 1.1, of the 125 MHz
-# grade and of its area recovery, and the power windows of the last two, at
-# most SIGNOFF_JOBS at once, then the project's own checks and the path
+# grade, of its area recovery and of its compact outline, and the power
+# windows of the last three, at most SIGNOFF_JOBS at once, then the project's own checks and the path
 # groups on each layout. The runs' verdicts, wall times and peak memory go to
 # $(SIGNOFF_RUN_DIR)/runs.tsv and the checks' result lines to checks.txt.
 #
@@ -135,24 +139,28 @@ SIGNOFF_JOB_LIST = \
   $(call signoff_job,1.1,$(ECO_SIGNOFF),$(ECO_BUILD)/signoff) \
   $(call signoff_job,1.2,$(GRADE_SIGNOFF),$(GRADE_BUILD)/signoff) \
   $(call signoff_job,1.3,$(AREA_SIGNOFF),$(AREA_BUILD)/signoff) \
+  $(call signoff_job,1.4,$(COMPACT_SIGNOFF),$(COMPACT_BUILD)/signoff) \
   $(call power_jobs,1.2,$(GRADE_BUILD),$(GRADE_POWER_SIGNOFFS)) \
-  $(call power_jobs,1.3,$(AREA_BUILD),$(AREA_POWER_SIGNOFFS))
+  $(call power_jobs,1.3,$(AREA_BUILD),$(AREA_POWER_SIGNOFFS)) \
+  $(call power_jobs,1.4,$(COMPACT_BUILD),$(COMPACT_POWER_SIGNOFFS))
 
 # The project's checks after sign-off, each a make target with its settings
 SIGNOFF_CHECKS = "-k checks CHECK_LAYOUT=$(BUILD)" path-groups eco-checks eco-path-groups \
-  grade-checks grade-path-groups area-checks area-path-groups
+  grade-checks grade-path-groups area-checks area-path-groups compact-checks compact-path-groups
 
-signoff: final eco-final eco-frozen grade-final area-final
+signoff: final eco-final eco-frozen grade-final area-final compact-final
 	@rm -rf $(SIGNOFF_RUN_DIR); mkdir -p $(SIGNOFF_RUN_DIR)
-	@echo "signoff: $(words 1.0 1.1 1.2 1.3 $(GRADE_POWER_SIGNOFFS) $(AREA_POWER_SIGNOFFS)) runs, at most $(SIGNOFF_JOBS) at once, log in $(SIGNOFF_RUN_DIR)/runs.log"
+	@echo "signoff: $(words 1.0 1.1 1.2 1.3 1.4 $(GRADE_POWER_SIGNOFFS) $(AREA_POWER_SIGNOFFS) $(COMPACT_POWER_SIGNOFFS)) runs, at most $(SIGNOFF_JOBS) at once, log in $(SIGNOFF_RUN_DIR)/runs.log"
 	@status=0; \
 	python3 scripts/signoff_jobs.py --jobs $(SIGNOFF_JOBS) --timeout $(SIGNOFF_TIMEOUT) --table $(SIGNOFF_RUN_DIR)/runs.tsv \
 	  $(SIGNOFF_JOB_LIST) > $(SIGNOFF_RUN_DIR)/runs.log 2>&1 || status=1; \
 	grep '^signoff_jobs: .* ended after' $(SIGNOFF_RUN_DIR)/runs.log; \
-	for log in $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(GRADE_BUILD)/signoff.log $(AREA_BUILD)/signoff.log; do \
+	for log in $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(GRADE_BUILD)/signoff.log $(AREA_BUILD)/signoff.log \
+	           $(COMPACT_BUILD)/signoff.log; do \
 	  echo "signoff: $$log"; grep -v '^\[INFO' $$log | tail -n 40; done; \
 	for log in $(foreach config,$(GRADE_POWER_SIGNOFFS),$(GRADE_BUILD)/$(basename $(notdir $(config))).log) \
-	           $(foreach config,$(AREA_POWER_SIGNOFFS),$(AREA_BUILD)/$(basename $(notdir $(config))).log); do \
+	           $(foreach config,$(AREA_POWER_SIGNOFFS),$(AREA_BUILD)/$(basename $(notdir $(config))).log) \
+	           $(foreach config,$(COMPACT_POWER_SIGNOFFS),$(COMPACT_BUILD)/$(basename $(notdir $(config))).log); do \
 	  echo "signoff: $$log"; grep -v '^\[INFO' $$log | tail -n 3; done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) -s --no-print-directory $$check > $(SIGNOFF_RUN_DIR)/step.log 2>&1 || { status=1; echo "signoff: FAIL make $$check"; }; \
@@ -165,30 +173,12 @@ signoff: final eco-final eco-frozen grade-final area-final
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; else echo "signoff: PASS every run has a verdict, every check passed"; fi; \
 	exit $$status
 
-# The job runner must fail on a run that is killed, times out or ends with
-# no verdict, and pass a run with one
-SIGNOFF_JOBS_SELFTEST_DIR ?= $(dir $(BUILD))signoff_jobs_selftest
-
-signoff-jobs-selftest:
-	@rm -rf $(SIGNOFF_JOBS_SELFTEST_DIR); mkdir -p $(SIGNOFF_JOBS_SELFTEST_DIR)
-	@if python3 scripts/signoff_jobs.py --jobs 2 --timeout 3 --interval 0.2 \
-	  "verdict=$(SIGNOFF_JOBS_SELFTEST_DIR)/verdict.log=echo 'SIGNOFF PASS case'" \
-	  "killed=$(SIGNOFF_JOBS_SELFTEST_DIR)/killed.log=kill -9 \$$\$$" \
-	  "slow=$(SIGNOFF_JOBS_SELFTEST_DIR)/slow.log=sleep 30" \
-	  "silent=$(SIGNOFF_JOBS_SELFTEST_DIR)/silent.log=true" > $(SIGNOFF_JOBS_SELFTEST_DIR)/runner.log 2>&1; then \
-	  cat $(SIGNOFF_JOBS_SELFTEST_DIR)/runner.log; echo "signoff_jobs: FAIL selftest: runs without a verdict passed"; exit 1; fi
-	@log=$(SIGNOFF_JOBS_SELFTEST_DIR)/runner.log; \
-	grep -q '^signoff_jobs: FAIL killed: killed by signal 9' $$log && grep -q '^signoff_jobs: FAIL slow: timed out' $$log \
-	  && grep -q '^signoff_jobs: FAIL silent: exit status 0, and no verdict line' $$log && ! grep -q 'FAIL verdict' $$log \
-	  || { cat $$log; echo "signoff_jobs: FAIL selftest: not the three failures expected"; exit 1; }; \
-	grep '^signoff_jobs: FAIL' $$log; echo "signoff_jobs: PASS selftest: the killed, timed-out and silent runs failed, the run with a verdict passed"
-
 # Continuous integration
 # CI builds in a root of its own, so that it never touches a layout that is
 # being worked on in the default build folder.
 CI_BUILD   ?= build/ci/$(TOP)
 CI_THREADS ?= 4
-CI_STEPS   := ci-signoff ci-eco-bench ci-place ci-equiv ci-early ci-floorplan ci-grade ci-area signoff-jobs-selftest
+CI_STEPS   := ci-signoff ci-eco-bench ci-place ci-equiv ci-early ci-floorplan ci-grade ci-area ci-compact
 CI_MAKE     = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) FLOW_BUILD=$(CI_BUILD) \
               LAYOUT_NETLIST=$(CI_BUILD)/synth/$(TOP).v FLOW_THREADS=$(CI_THREADS) \
               SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)

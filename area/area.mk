@@ -65,13 +65,13 @@ AREA_MAKE = $(MAKE) --no-print-directory GRADE_BUILD=$(AREA_BUILD) GRADE_SIGNOFF
   GRADE_LEAD_MIN=$(AREA_LEAD_MIN) GRADE_LEAD_MAX=$(AREA_LEAD_MAX) \
   GRADE_EXTRA_SETTINGS='$(AREA_LAYOUT_SETTINGS)'
 
-.PHONY: area-source area-synth area-place area-cts area-route area-final area-signoff area-power \
+.PHONY: area-source area-synth area-floorplan area-place area-cts area-route area-final area-signoff area-power \
   area-checks area-path-groups area-handoff area-report area-equiv-placed ci-area
 
 area-source:
 	$(AREA_MAKE) grade-source
 
-area-synth area-place area-cts area-route area-final area-signoff area-power area-path-groups area-handoff area-report area-equiv-placed: area-%:
+area-synth area-floorplan area-place area-cts area-route area-final area-signoff area-power area-path-groups area-handoff area-report area-equiv-placed: area-%:
 	$(AREA_MAKE) grade-$*
 
 # Release 1.3's checks need release 1.2's final layout beside it

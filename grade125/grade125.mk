@@ -103,9 +103,12 @@ GRADE_CHECK_MAKE = $(GRADE_MAKE) CHECK_LAYOUT=$(GRADE_BUILD) CHECKS_DIR=$(GRADE_
   SIM_MODELS="$(GRADE_SOURCE)/tb/models/$(SRAM_CELL).sv $(GRADE_SOURCE)/tb/models/sg13g2_slgcp_1.sv" \
   CHECK_SRAM_MODEL=$(GRADE_SOURCE)/tb/models/$(SRAM_CELL).sv
 
+# The floorplan check of the layout
+GRADE_FLOORPLAN_CHECK ?= grade-check-floorplan
+
 grade-checks: grade-final
 	status=0; \
-	$(MAKE) --no-print-directory grade-check-floorplan grade-clock-report || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_FLOORPLAN_CHECK) grade-clock-report || status=1; \
 	$(GRADE_CHECK_MAKE) -k trunk-report gating-share scan-flush reset-xcheck crossbar-order || status=1; \
 	exit $$status
 
@@ -118,10 +121,12 @@ grade-path-groups: grade-final
 GRADE_HANDOFF_TOLERANCE ?= 0.003
 GRADE_LEF_REFERENCE ?= $(ECO_VIEWS_DIR)/$(DESIGN_NAME).lef
 GRADE_LEF_REFERENCE_NAME ?= release_1_1
+# Extra arguments of the LEF pin comparison (empty: shape by shape)
+GRADE_LEF_COMPARE_ARGS ?=
 
 grade-handoff: grade-final
 	$(GRADE_MAKE) handoff HANDOFF_TOLERANCE=$(GRADE_HANDOFF_TOLERANCE)
-	python3 eco/lef_pins_equal.py --reference $(GRADE_LEF_REFERENCE) \
+	python3 eco/lef_pins_equal.py --reference $(GRADE_LEF_REFERENCE) $(GRADE_LEF_COMPARE_ARGS) \
 	  --view $(GRADE_BUILD)/handoff/$(DESIGN_NAME).lef \
 	  --macro $(DESIGN_NAME) --report $(GRADE_BUILD)/handoff/checks/lef_pins_$(GRADE_LEF_REFERENCE_NAME).txt
 

@@ -24,6 +24,7 @@ TRAFFIC_CONFIG_1_0 ?= signoff/flim_engine-traffic.toml
 TRAFFIC_CONFIG_1_1 ?= signoff/flim_engine-mem_test-traffic.toml
 TRAFFIC_CONFIG_125MHZ ?= signoff/flim_engine-125mhz-traffic.toml
 TRAFFIC_CONFIG_125MHZ_AREA ?= signoff/flim_engine-125mhz-area-traffic.toml
+TRAFFIC_CONFIG_125MHZ_COMPACT ?= signoff/flim_engine-125mhz-compact-traffic.toml
 
 # Output folders of the two power runs
 TRAFFIC_POWER_1_0 ?= build/power_traffic_1_0
@@ -58,6 +59,13 @@ traffic-windows: eco-source grade-source
 	  --config $(TRAFFIC_CONFIG_125MHZ_AREA) --config-name flim_engine-125mhz-area-traffic \
 	  --config-include signoff/flim_engine-125mhz-area.limits.toml --config-include signoff/flim_engine.sources.toml \
 	  --config-include signoff/flim_engine-125mhz.common.toml --config-include signoff/flim_engine-125mhz-area.vars.toml \
+	  --config-design '$$grade/design.json' --config-patience 3
+	@$(traffic_window) --design $(TRAFFIC_DESIGN_125MHZ) --run $(TRAFFIC_RUN) --traffic \
+	  --out $(POWER_WINDOWS_DIR)/workload_125mhz_compact \
+	  --config $(TRAFFIC_CONFIG_125MHZ_COMPACT) --config-name flim_engine-125mhz-compact-traffic \
+	  --config-include signoff/flim_engine-125mhz-compact.limits.toml \
+	  --config-include signoff/flim_engine-125mhz-compact.sources.toml \
+	  --config-include signoff/flim_engine-125mhz.common.toml --config-include signoff/flim_engine-125mhz-compact.vars.toml \
 	  --config-design '$$grade/design.json' --config-patience 3
 
 # One whole memory test, the window of the sign-off runs of release 1.1 and the grade

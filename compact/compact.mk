@@ -1,0 +1,131 @@
+# Release 1.4: the 125 MHz grade in a compact outline, a new layout of
+# release 1.2's function from release 1.3's synthesized netlist and steps
+
+COMPACT_NAME    := 125mhz-compact
+COMPACT_BUILD   ?= build/$(TOP)-$(COMPACT_NAME)
+COMPACT_SIGNOFF ?= signoff/$(TOP)-$(COMPACT_NAME).toml
+COMPACT_POWER_SIGNOFFS ?= signoff/$(TOP)-$(COMPACT_NAME)-mem_test.toml signoff/$(TOP)-$(COMPACT_NAME)-traffic.toml
+# Supply feed points of the compact outline, at the pitch of the integration
+# notes, generated from its final layout
+COMPACT_SOURCES ?= signoff/$(TOP)-$(COMPACT_NAME).sources.toml
+
+# Release 1.2's layout, whose pin sides and pin order release 1.4 keeps
+COMPACT_PIN_REFERENCE ?= $(GRADE_BUILD)
+
+# Outline fixed at 330 rows, solved from release 1.2's synthesized netlist
+# at 60% with the keep-out at the PLL's own size (specification, release
+# 1.4's outline): die 2540.16 x 1270.08 um, core 2520.00 x 1247.40 um
+COMPACT_ROWS        ?= 330
+COMPACT_UTILIZATION ?= 0.60
+COMPACT_KEEPOUT     ?= 674.73 449.82
+COMPACT_DIE         ?= 2540.16 1270.08
+
+# TopMetal1 strap offset from the core's west edge (um), derived in the
+# specification from the SRAMs' pin edges
+COMPACT_TM1_STRAP_OFFSET ?= 19.57
+
+# Cells of the clock tree builder: buffers only. Given no list, the builder
+# picks buffers or inverter pairs by itself, and the pick flips with the
+# placement (specification, hold padding spread of release 1.3).
+COMPACT_CTS_BUF_LIST ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# SRAM clock lead: the clock tree stage stops on a lead over its upper
+# bound, and the clock check holds release 1.4's window, derived in the
+# specification from release 1.4's own tree
+COMPACT_STAGE_LEAD_MAX ?= $(AREA_STAGE_LEAD_MAX)
+COMPACT_LEAD_TARGET    ?= $(AREA_LEAD_TARGET)
+COMPACT_LEAD_MIN       ?= $(AREA_LEAD_MIN)
+COMPACT_LEAD_MAX       ?= $(AREA_LEAD_MAX)
+
+# Paths into the SRAM inputs lose the whole lead, so the recovery keeps
+# those under their least setup allowance at the first placement with the
+# tree, 2.84 ns (specification, release 1.4's SRAM lead window)
+COMPACT_SRAM_INPUT_GUARD ?= 2.84
+COMPACT_STAGE_INPUTS = area/stages.tcl $(AREA_STAGE_INPUTS) compact/sram_inputs.tcl
+
+# The SRAM pins' buffer of the lead: a buf_8 in place of a buf_4 gives the
+# read 0.08 ns, where release 1.3's lead left it 0.006 ns short at sign-off
+COMPACT_LEAD_PIN_BUFFER ?= sg13g2_buf_8
+
+# ECO hold margin: the global routes' 0.100 ns, since the recovery and the
+# routes take the hold back under it (specification, hold margin of
+# release 1.4)
+COMPACT_ECO_HOLD_MARGIN ?= 0.1
+
+# Release 1.3's layout settings, then release 1.4's, one a line by stage
+# Every stage: release 1.4's hooks and the files they source
+COMPACT_LAYOUT_SETTINGS  = STAGE_EXTRA_TCL=compact/stages.tcl
+COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_INPUTS="$(COMPACT_STAGE_INPUTS)"
+COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_SETTINGS="recovery=100,$(AREA_RECOVERY_GUARD) spend_slack=1 read_flop_reach=$(AREA_READ_FLOP_REACH) sram_input_guard=$(COMPACT_SRAM_INPUT_GUARD)"
+# Floorplan: the fixed outline and the keep-out by size
+COMPACT_LAYOUT_SETTINGS += CORE_ROWS=$(COMPACT_ROWS)
+COMPACT_LAYOUT_SETTINGS += CORE_UTILIZATION=$(COMPACT_UTILIZATION)
+COMPACT_LAYOUT_SETTINGS += KEEPOUT_SIZE="$(COMPACT_KEEPOUT)"
+# Power grid: TopMetal1 straps a step east of release 1.0's, so that no
+# strap's via stack stands within 4 um of an SRAM's pin edge on the channel
+# side. At a quarter pitch one stood 0.54 um from bank 0's pins, and the
+# router found no access to ten of them.
+COMPACT_LAYOUT_SETTINGS += TM1_STRAP_OFFSET=$(COMPACT_TM1_STRAP_OFFSET)
+# Clock tree: the builder's cells, the lead's pin buffer, and the recovery's
+# guard of the SRAM inputs
+COMPACT_LAYOUT_SETTINGS += CTS_BUF_LIST="$(COMPACT_CTS_BUF_LIST)"
+COMPACT_LAYOUT_SETTINGS += SRAM_LEAD_PIN_BUFFER=$(COMPACT_LEAD_PIN_BUFFER)
+COMPACT_LAYOUT_SETTINGS += RECOVERY_SRAM_INPUT_GUARD=$(COMPACT_SRAM_INPUT_GUARD)
+# ECO: the hold margin
+COMPACT_LAYOUT_SETTINGS += ECO_HOLD_MARGIN=$(COMPACT_ECO_HOLD_MARGIN)
+# Any further settings of a trial layout
+COMPACT_LAYOUT_SETTINGS += $(COMPACT_EXTRA_SETTINGS)
+COMPACT_EXTRA_SETTINGS ?=
+
+# Release 1.3's make, in release 1.4's build folder, with release 1.4's
+# settings after release 1.3's
+COMPACT_MAKE = $(MAKE) --no-print-directory AREA_BUILD=$(COMPACT_BUILD) AREA_SIGNOFF=$(COMPACT_SIGNOFF) \
+  AREA_POWER_SIGNOFFS="$(COMPACT_POWER_SIGNOFFS)" AREA_REFERENCE=$(COMPACT_PIN_REFERENCE) \
+  AREA_LEAD_MIN=$(COMPACT_LEAD_MIN) AREA_LEAD_MAX=$(COMPACT_LEAD_MAX) \
+  AREA_LEAD_TARGET=$(COMPACT_LEAD_TARGET) AREA_STAGE_LEAD_MAX=$(COMPACT_STAGE_LEAD_MAX) \
+  AREA_EXTRA_SETTINGS='$(COMPACT_LAYOUT_SETTINGS)' COMPACT_SUBMAKE=1
+
+# The checks and hand-off of release 1.3's make, with release 1.4's floorplan
+# check and its LEF pins held to release 1.2's by side and order
+COMPACT_CHECK_SETTINGS = GRADE_FLOORPLAN_CHECK=compact-check-floorplan GRADE_LEF_COMPARE_ARGS=--sides-and-order
+
+.PHONY: compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-final \
+  compact-signoff compact-power compact-path-groups compact-handoff compact-report compact-equiv-placed \
+  compact-checks compact-feed-points ci-compact ci-compact-steps
+
+compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-signoff compact-power \
+compact-path-groups compact-report compact-equiv-placed: compact-%:
+	$(COMPACT_MAKE) area-$*
+
+compact-handoff:
+	$(COMPACT_MAKE) $(COMPACT_CHECK_SETTINGS) area-handoff
+
+# Release 1.4's checks, the feed points of its sign-off configuration, and
+# the floorplan check's own failure on a keep-out made by the fractions
+compact-checks: grade-final compact-final
+	status=0; \
+	$(COMPACT_MAKE) $(COMPACT_CHECK_SETTINGS) area-checks || status=1; \
+	$(MAKE) --no-print-directory compact-feed-points || status=1; \
+	$(MAKE) --no-print-directory compact-check-selftest || status=1; \
+	exit $$status
+
+# The committed feed points must be those of the final layout
+compact-feed-points: compact-final
+	@grep -v '^# Generated by' $(COMPACT_SOURCES) > $(COMPACT_BUILD)/final/sources_committed.txt
+	@grep -v '^# Generated by' $(COMPACT_BUILD)/final/sources.toml > $(COMPACT_BUILD)/final/sources_layout.txt
+	@diff $(COMPACT_BUILD)/final/sources_committed.txt $(COMPACT_BUILD)/final/sources_layout.txt > /dev/null \
+	  || { echo "feed_points: FAIL $(COMPACT_SOURCES) differs from $(COMPACT_BUILD)/final/sources.toml"; exit 1; }
+	@echo "feed_points: PASS $(COMPACT_SOURCES) holds the feed points of release 1.4's final layout"
+
+# Release 1.4 in CI: its flow through global placement, the early sign-off
+# run on that placement and the equivalence proof of its placed netlist
+CI_COMPACT_BUILD = $(dir $(CI_BUILD))$(TOP)-$(COMPACT_NAME)
+
+ci-compact:
+	$(MAKE) --no-print-directory COMPACT_BUILD=$(CI_COMPACT_BUILD) ci-compact-steps
+
+ci-compact-steps:
+	$(COMPACT_MAKE) FLOW_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) area-place
+	signoff run $(COMPACT_SIGNOFF) --early $(COMPACT_BUILD)/place/$(TOP).def -D grade=$(COMPACT_BUILD) \
+	  --out $(dir $(CI_BUILD))compact_early
+	$(COMPACT_MAKE) FLOW_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) area-equiv-placed

@@ -1,0 +1,3 @@
+# flim_engine release 1.4 build folder
+[vars]
+grade = "build/flim_engine-125mhz-compact"
