@@ -76,7 +76,7 @@ FLOORPLAN_SETTINGS = $(KIT_SETTINGS) $(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_RO
   $(SOUTH_PIN_LAYER) $(SIDE_PIN_LAYER) $(CLOCK_PIN_LAYER) $(TRACK_PITCH_X) $(TRACK_PITCH_Y) \
   $(RAIL_WIDTH) $(M5_STRAP_WIDTH) $(M5_STRAP_OFFSET) $(M5_STRAP_PITCH) $(TM1_STRAP_WIDTH) $(TM1_STRAP_PITCH) $(TM1_STRAP_OFFSET)
 
-$(FLOORPLAN_DIR)/inputs.sha: FORCE
+$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(LAYOUT_NETLIST)
 	$(call input_hash,$(LAYOUT_NETLIST) scripts/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,$(FLOORPLAN_SETTINGS))
 
 # Outline, macros, keep-out and pins from the netlist
