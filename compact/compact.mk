@@ -47,16 +47,17 @@ COMPACT_STAGE_INPUTS = area/stages.tcl $(AREA_STAGE_INPUTS) compact/sram_inputs.
 # read 0.08 ns, where release 1.3's lead left it 0.006 ns short at sign-off
 COMPACT_LEAD_PIN_BUFFER ?= sg13g2_buf_8
 
-# ECO hold margin: the global routes' 0.100 ns, since the recovery and the
-# routes take the hold back under it (specification, hold margin of
-# release 1.4)
-COMPACT_ECO_HOLD_MARGIN ?= 0.1
+# Hold uncertainty of the SRAM clock pins in the ECO's hold repair: the
+# constraints' 0.05 ns and 0.10 ns more, for the westmost pair's inputs
+# that lose up to 0.046 ns from the ECO to sign-off (specification, hold
+# margin of release 1.4)
+COMPACT_ECO_SRAM_HOLD ?= 0.15
 
 # Release 1.3's layout settings, then release 1.4's, one a line by stage
 # Every stage: release 1.4's hooks and the files they source
 COMPACT_LAYOUT_SETTINGS  = STAGE_EXTRA_TCL=compact/stages.tcl
 COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_INPUTS="$(COMPACT_STAGE_INPUTS)"
-COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_SETTINGS="recovery=100,$(AREA_RECOVERY_GUARD) spend_slack=1 read_flop_reach=$(AREA_READ_FLOP_REACH) sram_input_guard=$(COMPACT_SRAM_INPUT_GUARD)"
+COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_SETTINGS="recovery=100,$(AREA_RECOVERY_GUARD) spend_slack=1 read_flop_reach=$(AREA_READ_FLOP_REACH) sram_input_guard=$(COMPACT_SRAM_INPUT_GUARD) eco_sram_hold=$(COMPACT_ECO_SRAM_HOLD)"
 # Floorplan: the fixed outline and the keep-out by size
 COMPACT_LAYOUT_SETTINGS += CORE_ROWS=$(COMPACT_ROWS)
 COMPACT_LAYOUT_SETTINGS += CORE_UTILIZATION=$(COMPACT_UTILIZATION)
@@ -71,8 +72,8 @@ COMPACT_LAYOUT_SETTINGS += TM1_STRAP_OFFSET=$(COMPACT_TM1_STRAP_OFFSET)
 COMPACT_LAYOUT_SETTINGS += CTS_BUF_LIST="$(COMPACT_CTS_BUF_LIST)"
 COMPACT_LAYOUT_SETTINGS += SRAM_LEAD_PIN_BUFFER=$(COMPACT_LEAD_PIN_BUFFER)
 COMPACT_LAYOUT_SETTINGS += RECOVERY_SRAM_INPUT_GUARD=$(COMPACT_SRAM_INPUT_GUARD)
-# ECO: the hold margin
-COMPACT_LAYOUT_SETTINGS += ECO_HOLD_MARGIN=$(COMPACT_ECO_HOLD_MARGIN)
+# ECO: the hold uncertainty of the SRAM clock pins in the hold repair
+COMPACT_LAYOUT_SETTINGS += ECO_SRAM_HOLD_UNCERTAINTY=$(COMPACT_ECO_SRAM_HOLD)
 # Any further settings of a trial layout
 COMPACT_LAYOUT_SETTINGS += $(COMPACT_EXTRA_SETTINGS)
 COMPACT_EXTRA_SETTINGS ?=

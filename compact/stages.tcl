@@ -56,8 +56,38 @@ proc hook_cts_recover {} {
     sram_input_report cts_recovered
 }
 
+# Repair hold into the SRAM inputs to a margin of their own in the ECO
+# The SRAM inputs of the westmost pair lose up to 0.046 ns of hold between
+# the ECO's extraction and sign-off, more than the stage's margin covers.
+# Their clock pins take a larger hold uncertainty for the repair alone, so
+# that only those paths are repaired further.
+proc sram_clock_pins {} {
+    set pins {}
+    foreach sram [grade_cells {\.u_sram\.u_macro$}] {
+        lappend pins {*}[get_pins -of_objects $sram -filter "is_clock"]
+    }
+    if {![llength $pins]} { error "eco: no SRAM clock pins found" }
+    return $pins
+}
+
 proc hook_eco_recover {} {
     sram_input_report eco_before_recovery
     recover_area eco
     sram_input_report eco_recovered
+    if {[info exists ::env(ECO_SRAM_HOLD_UNCERTAINTY)] && $::env(ECO_SRAM_HOLD_UNCERTAINTY) ne ""} {
+        set_clock_uncertainty -hold $::env(ECO_SRAM_HOLD_UNCERTAINTY) [sram_clock_pins]
+        puts [format "eco: hold uncertainty %.3f ns at the %d SRAM clock pins for the hold repair, hold WNS %.3f ns" \
+                  $::env(ECO_SRAM_HOLD_UNCERTAINTY) [llength [sram_clock_pins]] [sta::worst_slack -min]]
+    }
+}
+
+# Give the SRAM clock pins the constraints' uncertainty again once routed
+rename hook_eco_trunks grade_hook_eco_trunks
+
+proc hook_eco_trunks {} {
+    if {[info exists ::env(ECO_SRAM_HOLD_UNCERTAINTY)] && $::env(ECO_SRAM_HOLD_UNCERTAINTY) ne ""} {
+        unset_clock_uncertainty -hold [sram_clock_pins]
+        puts [format "eco: SRAM clock pins back to the constraints' hold uncertainty, hold WNS %.3f ns" [sta::worst_slack -min]]
+    }
+    grade_hook_eco_trunks
 }
