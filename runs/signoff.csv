@@ -59,19 +59,19 @@ flim_engine-125mhz-compact,bench_mem_test_from_ns,4540
 flim_engine-125mhz-compact,bench_mem_test_ready_low_cycles,6153
 flim_engine-125mhz-compact,bench_mem_test_to_ns,53716
 flim_engine-125mhz-compact,bench_sustained_updates_per_cycle,6.871
-flim_engine-125mhz-compact,cell_area_um2,624092
+flim_engine-125mhz-compact,cell_area_um2,615541
 flim_engine-125mhz-compact,core_area_um2,3.14345e+06
 flim_engine-125mhz-compact,die_area_um2,3.22621e+06
 flim_engine-125mhz-compact,excepted_endpoints,2280
 flim_engine-125mhz-compact,exceptions,20
-flim_engine-125mhz-compact,hold_slack_ns,0.07828
+flim_engine-125mhz-compact,hold_slack_ns,0.083866
 flim_engine-125mhz-compact,max_delays_ns,8
 flim_engine-125mhz-compact,period_ns,8
-flim_engine-125mhz-compact,power_mw,26.5181
-flim_engine-125mhz-compact,setup_slack_ns,0.262065
+flim_engine-125mhz-compact,power_mw,26.4088
+flim_engine-125mhz-compact,setup_slack_ns,0.26302
 flim_engine-125mhz-compact,synth_cells,27552
 flim_engine-125mhz-compact,timed_endpoints,24678
-flim_engine-125mhz-compact,wire_length_um,2.09204e+06
+flim_engine-125mhz-compact,wire_length_um,2.08462e+06
 flim_engine-mem_test,bench_conflict_free_updates_per_cycle,8
 flim_engine-mem_test,bench_frame_end_cycles,8257
 flim_engine-mem_test,bench_mem_test_from_ns,4882.8
