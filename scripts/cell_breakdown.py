@@ -12,6 +12,7 @@ CAUSES = (
     ("setup", "setup repair"),
     ("design", "design repair (fan-out, slew, load)"),
     ("ports", "port buffers"),
+    ("planned", "planned reset release and scan enable trees"),
     ("clock", "clock trees"),
     ("hold_buffer", "hold buffers"),
     ("delay", "delay cells"),
@@ -31,13 +32,14 @@ NAME_RULES = (
     (re.compile(r"^(rebuffer|split|clone|remap|gain|sizeup|swap)\d+$"), "setup"),
     (re.compile(r"^(fanout|load_slew|wire|max_length|max_cap|max_slew|slew|cap)\d+$"), "design"),
     (re.compile(r"^(input|output)\d+$"), "ports"),
+    (re.compile(r"^(reset_tree|scan_enable_tree)_L\d+_\d+$"), "planned"),
     (re.compile(r"^(clkbuf|clkload|clkinv)_"), "clock"),
     (re.compile(r"^sram_lead_"), "clock"),
     (re.compile(r"^sram_clock_delay"), "clock"),
     (re.compile(r"^(core_clk|link_clk)_root\d*$"), "clock"),
     (re.compile(r"^hold\d+$"), "hold"),
 )
-ROOT_BUFFER = NAME_RULES[6][0]
+ROOT_BUFFER = NAME_RULES[7][0]
 
 TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$")
