@@ -34,8 +34,8 @@ COMPACT_CTS_BUF_LIST ?= sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
 # specification from release 1.4's own tree
 COMPACT_STAGE_LEAD_MAX ?= $(AREA_STAGE_LEAD_MAX)
 COMPACT_LEAD_TARGET    ?= $(AREA_LEAD_TARGET)
-COMPACT_LEAD_MIN       ?= $(AREA_LEAD_MIN)
-COMPACT_LEAD_MAX       ?= $(AREA_LEAD_MAX)
+COMPACT_LEAD_MIN       ?= 0.242
+COMPACT_LEAD_MAX       ?= 0.410
 
 # Paths into the SRAM inputs lose the whole lead, so the recovery keeps
 # those under their least setup allowance at the first placement with the
