@@ -81,7 +81,7 @@ COMPACT_EXTRA_SETTINGS ?=
 # Release 1.3's make, in release 1.4's build folder, with release 1.4's
 # settings after release 1.3's
 COMPACT_MAKE = $(MAKE) --no-print-directory AREA_BUILD=$(COMPACT_BUILD) AREA_SIGNOFF=$(COMPACT_SIGNOFF) \
-  AREA_POWER_SIGNOFFS="$(COMPACT_POWER_SIGNOFFS)" AREA_REFERENCE=$(COMPACT_PIN_REFERENCE) \
+  AREA_POWER_SIGNOFFS="$(COMPACT_POWER_SIGNOFFS)" AREA_REFERENCE=$(COMPACT_PIN_REFERENCE) COMPACT_PIN_REFERENCE=$(COMPACT_PIN_REFERENCE) \
   AREA_LEAD_MIN=$(COMPACT_LEAD_MIN) AREA_LEAD_MAX=$(COMPACT_LEAD_MAX) \
   AREA_LEAD_TARGET=$(COMPACT_LEAD_TARGET) AREA_STAGE_LEAD_MAX=$(COMPACT_STAGE_LEAD_MAX) \
   AREA_EXTRA_SETTINGS='$(COMPACT_LAYOUT_SETTINGS)' COMPACT_SUBMAKE=1
@@ -92,7 +92,7 @@ COMPACT_CHECK_SETTINGS = GRADE_FLOORPLAN_CHECK=compact-check-floorplan GRADE_LEF
 
 .PHONY: compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-final \
   compact-signoff compact-power compact-path-groups compact-handoff compact-report compact-equiv-placed \
-  compact-checks compact-feed-points ci-compact ci-compact-steps
+  compact-checks compact-feed-points compact-drops ci-compact ci-compact-steps
 
 compact-source compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-signoff compact-power \
 compact-path-groups compact-report compact-equiv-placed: compact-%:
@@ -130,3 +130,12 @@ ci-compact-steps:
 	signoff run $(COMPACT_SIGNOFF) --early $(COMPACT_BUILD)/place/$(TOP).def -D grade=$(COMPACT_BUILD) \
 	  --out $(dir $(CI_BUILD))compact_early
 	$(COMPACT_MAKE) FLOW_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS) area-equiv-placed
+
+# Static drop by unit over the power windows of releases 1.3 and 1.4
+COMPACT_DROPS ?= $(COMPACT_BUILD)/reports/drop_by_unit.txt
+
+compact-drops:
+	@mkdir -p $(dir $(COMPACT_DROPS))
+	python3 scripts/drop_by_unit.py --output $(COMPACT_DROPS) \
+	  $(foreach window,traffic mem_test,--run "1.3 $(window)=$(AREA_BUILD)/$(TOP)-$(AREA_NAME)-$(window)") \
+	  $(foreach window,traffic mem_test,--run "1.4 $(window)=$(COMPACT_BUILD)/$(TOP)-$(COMPACT_NAME)-$(window)")
