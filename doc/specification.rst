@@ -1489,3 +1489,215 @@ below the macro row's south edge, 0.72 mV from the feed points on VSS.
 Release 1.3's tree keeps no buffer of that size there. Its worst drop is
 0.033% (0.33 mV on VSS) at a leaf buffer in the channel between banks 0
 and 1 (run s8).
+
+Release 1.4: compact outline
+----------------------------
+
+Release 1.4 and later.
+
+Release 1.4 is release 1.2's function in a 2:1 outline at 60% starting
+utilization, for sensor chips that cannot spare release 1.2's 3.64 mm2.
+The function, RTL, testbench, registers, VERSION (0x0110), clocks and
+grade at 8.000 ns are release 1.2's, and so are the pin sides and the
+order of the pins along each side. The outline, the pin positions, the
+power feed points and the hand-off views are new, so release 1.4 is not a
+drop-in for release 1.2. It is built by ``make compact-final`` in
+``build/flim_engine-125mhz-compact`` from release 1.3's synthesized
+netlist and layout steps, with the settings of ``compact/compact.mk`` and
+the stage steps of ``compact/stages.tcl``. Its limits are release 1.2's
+with the outline goal at most 3,226,300 um2. The project's own targets
+are the outline below, every project check passing, at most 26.5 mW over
+the whole workload, and the sustained traffic and memory test windows
+within 1% of release 1.3's (80.65 and 73.19 mW) with the static drop under
+2% per rail.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The TDC reference PLL is the same circuit as in release 1.0, so its
+keep-out keeps its size: 674.73 x 449.82 um at the southwest corner, with
+the 20 um halo to 694.73 x 469.82 um. In release 1.0's outline that size
+was a quarter of the width by a third of the height, and the floorplan
+script still takes those fractions unless ``KEEPOUT_SIZE`` is given.
+
+The outline is solved as the RTL-freeze outline was, from release 1.2's
+synthesized netlist with the SRAMs (1,695,612 um2), at 60% of the core
+less the halo. That gives 330 rows: die 2540.16 x 1270.08 um (3,226,206
+um2), core 2520.00 x 1247.40 um, and 2,829,550 um2 of free core, so
+59.93%. The outline stays fixed at 330 rows. The netlist laid out is
+release 1.3's (1,684,455 um2 in its synthesis report, mapped for area),
+which starts at 59.53% by the floorplan check's measure. Release 1.2's
+layout reads 52.34% in its own outline.
+
+=================================== ============== ==============
+figure                              release 1.2    release 1.4
+=================================== ============== ==============
+rows                                351            330
+die (um)                            2698.92 x      2540.16 x
+                                    1349.46        1270.08
+free core, halo aside (um2)         3,239,749      2,829,550
+netlist laid out, with SRAMs (um2)  1,695,612      1,684,455
+starting utilization                52.34%         59.53%
+standard-cell region (mm2)          2.04           1.62
+=================================== ============== ==============
+
+The SRAMs keep their 1.205 mm2, so the power density over the
+standard-cell region rises by about a quarter, although the die shrinks
+by 11%.
+
+Macro row and the strip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The row of four facing pairs (2,298.16 um) leaves 222 um of the 2,520 um
+core. It stays flush with the core's east edge, as in releases 1.0 to
+1.3: from the crossbar's place in the plan, at the middle of the stamp
+span, the four channel mouths are 2,318 um away in all against 2,412 um
+for a centred row and 2,634 um for a row at the west edge (run x1), the
+engine's and memory test's addresses come from the southeast, and the
+link pins need the east edge below the row. The westmost channel (x
+451.69 to 571.69 um) lies above the keep-out, and the strip between the
+halo and that pair's south edges (y 573.25 um) is 103.43 um tall.
+
+The westmost pair's queues stand where the placer puts them, by the
+crossbar just east of the halo, because their crossbar-side nets hold
+twelve times the wire of their SRAM-side nets. The strip then holds 2.5%
+of its rows in cells, against 39.7% over the rest of the core, and no
+gcell there is over capacity at the first placement or on the global
+routes. Run x1 gives the wire lengths and the congestion maps.
+
+The core's TopMetal1 straps (4 um every 18.9 um, VSS and VDD in turn)
+start 19.57 um from the core's west edge, where releases 1.0 to 1.3 start
+them a quarter pitch (9.45 um) in. At a quarter pitch in this outline a
+strap's via stack stood 0.54 um from bank 0's pin edge, and the router
+found no access to ten of its pins (run k1). With 19.57 um every pin edge
+is at least 4.48 um clear of a strap on the channel side, or covered by a
+strap by 2.12 um, as release 1.2's were.
+
+SRAM lead window
+~~~~~~~~~~~~~~~~
+
+The read into rd_q is the SRAM's access time and the flop's setup time,
+and only the lead moves it. Release 1.3's lead, its branches and its
+``sg13g2_buf_4`` at each pair's SRAM clock pins, signed the read off at
++0.184 ns on this tree, 6 ps short (run k4). A ``sg13g2_buf_8`` there
+gives the read 0.08 ns, and release 1.4 signs it off at +0.263 to +0.282
+ns by bank with leads of 0.318 to 0.359 ns.
+
+The window is derived from release 1.4's own tree at sign-off (run s11).
+The read gains 0.846 of the lead on the unshared part, as in releases 1.2
+and 1.3. Bank 1 binds the lower end: its least lead is 0.335 ns and its
+read +0.269 ns, so a lead of 0.242 ns keeps its read at +0.190 ns. The
+upper end is the smaller of two bounds. The flops spread 0.190 ns after
+their mean at the final stage (latest 1.825 ns against a mean of 1.635
+ns), which leaves 0.410 ns of the 0.6 ns skew limit. The paths into the
+SRAM inputs (queue to port A, the write stage to port B, the engine's
+and memory test's addresses) lose the whole lead, and their least setup
+allowance, slack plus lead, is 2.81 ns at the first placement with the
+tree (bank 5, the queue's count into ``A_MEN``) and 2.86 ns at sign-off.
+The upper end is therefore 0.410 ns, and the clock check holds every SRAM
+clock pin to 0.242 to 0.410 ns. The area recovery keeps every path into
+an SRAM input whose slack is under 2.84 ns out of its reach
+(``RECOVERY_SRAM_INPUT_GUARD``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder is held to buffers (``CTS_BUF_LIST``, ``sg13g2_buf_1``
+to ``sg13g2_buf_16``), because its own pick of buffers or inverter pairs
+flips with the placement (run h1). The buffer tree has 1,149 cells
+against release 1.3's 1,300. At sign-off the core clock's skew is 0.564
+ns at the slow corner and 0.219 ns at the fast one, and its insertion
+1.337 to 1.901 ns and 0.604 to 0.823 ns.
+
+Hold margin
+~~~~~~~~~~~
+
+Release 1.4 keeps release 1.3's margins: 0.100 ns on the global routes
+(the traced 0.045 ns loss and a guard of 0.055 ns) and 0.020 ns in the
+ECO. Traced again on release 1.4's layout (run s11), the fast corner's
+worst hold falls from the repair target of +0.100 ns on the global routes
+to +0.050 ns at the ECO's extraction, a loss of 0.050 ns. The loss is
+largest at the westmost pair's SRAM address and write inputs: with the
+SRAM pins' lead buffer enlarged and the ECO at 0.020 ns, one of them
+signed off at +0.036 ns (run k7). Repairing hold to 0.100 ns everywhere in
+the ECO padded 1,551 paths and took the whole workload to 26.52 mW (run
+k8). The ECO therefore gives the SRAM clock pins a hold uncertainty of
+0.15 ns (the constraints' 0.05 ns and 0.10 ns more) for its hold repair
+alone, so that only the SRAM inputs are repaired further, with 367 hold
+buffers. Sign-off reads +0.084 ns at the fast corner, at the
+configuration link's write address, and +0.289 ns at the slow corner.
+
+Cells added by the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run b3 counts the cells that each layout adds to the 27,552 synthesized
+cells, by cause, with run b1's method (planned tree buffers now a cause of
+their own):
+
+======================================== ============== ==============
+cause                                    release 1.3    release 1.4
+======================================== ============== ==============
+setup repair                             +925           +700
+design repair (fan-out, slew, load)      +1,929         +2,117
+port buffers                             +245           +245
+planned reset and scan enable trees      +902           +902
+clock trees                              +1,300         +1,149
+hold buffers / delay cells               +654 / +570    +690 / +449
+tie cells                                +447           +450
+antenna diodes                           +1             +1
+synthesis buffers, logic, ties           -1,130         -1,206
+all                                      +5,843         +5,497
+======================================== ============== ==============
+
+The buffer tree saves 151 clock cells. Setup repair adds 225 cells fewer,
+none of them at placement, where release 1.3's added 766. Design repair
+adds 188 cells more; the run does not trace where they stand. The hold
+and delay cells fall by 85: the global routes pad with 161 hold buffers
+against release 1.3's 504, and the ECO adds 365 for the SRAM inputs
+against 16.
+
+Figures against releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 against releases 1.2 and 1.3 (runs s11, s8 and s6; cells are
+counted as sign-off counts them, fill, decap and antenna diodes aside):
+
+===================================== ============== ============== ==============
+figure                                release 1.2    release 1.3    release 1.4
+===================================== ============== ============== ==============
+die (um2)                             3,642,085      3,642,085      3,226,206
+placed cells                          34,992         33,395         33,048
+cell area (um2)                       628,049        617,228        615,541
+SRAM read, slow (ns)                  +0.190         +0.190         +0.263
+pipelined divider, slow (ns)          +0.535         +0.612         +0.638
+hold, fast / slow (ns)                +0.055 /       +0.059 /       +0.084 /
+                                      +0.222         +0.195         +0.289
+reset release, func (ns)              +1.070         +5.660         +5.636
+core clock skew, slow (ns)            0.439          0.578          0.564
+power, whole workload (mW)            26.29          26.34          26.41
+power, sustained traffic (mW)         80.6           80.65          80.97
+power, one memory test (mW)           73.1           73.19          73.55
+static drop, whole workload           0.060%         0.033%         0.031%
+static drop, traffic / memory test    0.061% /       0.040% /       0.043% /
+                                      0.061%         0.046%         0.056%
+===================================== ============== ============== ==============
+
+The windows are 0.39% and 0.49% above release 1.3's, inside the 1% that a
+rebuilt clock tree is allowed. The drop rises with the power density but
+stays under 0.06% in every window. At the crossbar and the ingress, where
+the plan expects the density to gather, the worst drop over the sustained
+traffic is 0.021% and 0.026% (release 1.3: 0.020% and 0.026%), and over
+the memory test 0.017% and 0.013% (release 1.3: 0.011% and 0.012%); the
+worst instances lie in the pipelines and the lifetime engine (run s11).
+
+One check is open. The trunk report finds two of the 464 trunk nets with
+a short Metal5 piece at the default width: 1.81 um of
+``clknet_leaf_17_core_clk``, the branch to the westmost channel, at
+(504.38, 860.83) um in channel 0, and 0.46 um of ``clknet_0__00524_`` at
+(2413.34, 246.02) um. Both lie beside a TopMetal1 strap's via column. The
+route and ECO stages widen every tapered trunk piece to the rule's width,
+the widened piece breaks the spacing to the column's Metal5 pads, and the
+router narrows it again. A scripted ECO step that moved the nearest trunk
+cell clear of the column (run k12) cleared the second net but not the
+first, whose piece lies along the channel away from any pin, and that
+layout went to no sign-off run. ``signoff/pending`` lists the item.

@@ -249,6 +249,57 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - as s9
      - as s9
+   * - k1
+     - working tree before 9ec25b5 (release 1.4, straps at a quarter pitch, eight threads)
+     - global route without overflow; detailed route stopped: no access to ten pins of bank 0 beside a TopMetal1 strap's via stack
+     - +0.172 (tree stage, read)
+     - 0.000
+     - not reached
+     - none
+     - stopped
+     - not reached
+     - not reached
+   * - k4
+     - 7f602b4 (release 1.4, TopMetal1 offset 19.57 um)
+     - sign-off PASS but for the record row; read 6 ps under its budget
+     - +0.184 (sign-off)
+     - 0.000
+     - +0.080
+     - none
+     - 0
+     - 614,090 + 1,205,201 SRAM
+     - 32,814 placed
+   * - k7
+     - trial on 7f602b4 (SRAM pins' lead buffer buf_8)
+     - final; timing group of sign-off only
+     - +0.263 (sign-off)
+     - 0.000
+     - +0.036 (fail)
+     - none
+     - 0
+     - not read
+     - 32,722 placed
+   * - k8
+     - working tree after 7f602b4 (buf_8 lead pins, ECO hold margin 0.100 ns); its row was committed in 4ab49b6 and replaced by s11's
+     - sign-off PASS with --record; 26.52 mW, over the project's 26.5
+     - +0.262
+     - 0.000
+     - +0.078
+     - none
+     - 0
+     - 624,090 + 1,205,201 SRAM
+     - about 34,600 placed
+   * - s11
+     - 4677096 (release 1.4, layout k11)
+     - sign-off PASS with --record and --release; every project check but the trunk report (2 of 464 nets)
+     - +0.263
+     - 0.000
+     - +0.084
+     - none
+     - 0
+     - 615,541 + 1,205,201 SRAM
+     - 33,048 placed
+
 Records
 -------
 
@@ -300,3 +351,14 @@ Records
   and the one layout with the fix.
 * ``s10_four_releases.rst``: releases 1.0 to 1.3 from a clean clone, two
   sign-off runs at once, with each run's peak memory and wall time.
+* ``j1_job_runner.rst``: the sign-off job runner failing on a killed, a
+  timed-out and a silent run, its one run before its self-test left CI.
+* ``k1_compact_layouts.rst``: release 1.4's layouts k1 to k12, the strap
+  offset, the SRAM pins' lead buffer, the ECO's SRAM hold margin and the
+  trunk report.
+* ``x1_strip_data_flow.rst``: the macro row's position, the strip over the
+  keep-out and the westmost queues, with congestion maps.
+* ``s11_release_1_4.rst``: release 1.4's sign-off, record row, release
+  bars, windows, hand-off, project checks and hold trace.
+* ``b3_cell_breakdown.rst``: the cells that release 1.4's layout adds,
+  against release 1.3's.

@@ -112,3 +112,32 @@ final DEF as k9 (SHA-256 4ec9aa7a...), signed off in run s11.
 
 Not checked: k5 to k7 and k9 to k10 went to no whole sign-off run, only
 the timing group (and power for k9 and k10).
+
+k12: the trunk report
+---------------------
+
+The project's trunk report on k11's final DEF fails two of its 464 trunk
+nets::
+
+   clknet_leaf_17_core_clk ... FAIL Metal5 wire 0.20 um wide, 1.81 um long (taper) at 504.38,860.83
+   clknet_0__00524_        ... FAIL Metal5 wire 0.20 um wide, 0.46 um long (taper) at 2413.34,246.02
+
+The route and ECO stages widen every tapered trunk piece to the rule's
+0.40 um, and each of their four rounds left two router violations, which
+the router mended by narrowing the pieces again. A scratch session on the
+ECO database widened the pieces once more and named them: both are Metal5
+spacing against the Metal5 pads of a TopMetal1 strap's via column (VDD at
+x 500.15 to 504.15 um, VSS at 2409.05 to 2413.05 um).
+
+Layout k12 added a scripted step to the ECO that widens the pieces,
+reads the router's violations between a trunk net and the grid, moves the
+trunk cell whose pin is nearest clear of the column by four tracks, and
+routes the cell's nets again, twice. It moved ``clkbuf_leaf_3__00524_``
+5.50 um west, which cleared ``clknet_0__00524_``, and
+``sram_lead_0_branch`` 4.38 um and then 3.42 um east, which did not clear
+``clknet_leaf_17_core_clk``: the narrow piece stays at the same place, 56
+um from the nearest pin, where the net runs along channel 0 beside the
+column. Timing at the final stage was k11's (setup +0.215 ns, fast hold
++0.082 ns). k12 went to no sign-off run, and the step is not in the
+flow, so the signed layout keeps both failures, listed in
+``signoff/pending``.
