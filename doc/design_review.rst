@@ -6,8 +6,9 @@ given only the requirements and the plan. Each finding below was fixed in
 the plan or in the specification, and each is covered by a test or a run.
 A second reading of the plan added the findings S1 to S3. Reading the
 signed-off layout of run s3 and its records as chip integration would take
-them added the later findings L1 to L6. The memory test of release 1.1 had
-a review of its own, in the last section.
+them added the later findings L1 to L6. The memory test of release 1.1 and
+the plans of releases 1.2 to 1.4 had reviews of their own, in the sections
+below.
 
 The testbench runs are named by their plusargs (for example ``test=markers``).
 
@@ -455,3 +456,120 @@ held, and no timing exception was added.
        limits are repaired after it at every stage.
      - Sign-off's slew, load and fanout checks in run s8, and the
        recovery lines of the stage logs.
+
+Compact outline plan (release 1.4)
+----------------------------------
+
+The plan's section on the compact outline of the 125 MHz grade was read by
+two reviewers. They reported eight findings, C1 to C8. Seven were fixed in
+the plan or the specification, and C5 needed no fix, since the figure it
+questioned was release 1.3's guard. The covering runs are those of
+layout k11, signed off in run s11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The upper end of the lead window was only 0.6 ns less the flops'
+       spread after their mean (0.436 ns), and the setup bound of the SRAM
+       input paths was gone. A lead of 0.43 ns passes the clock check, but
+       the paths from the queue head to port A and from ``wr_q`` to port B
+       lose the whole lead in setup.
+     - The upper end is the smaller of the skew bound and the setup
+       allowance of the SRAM input paths (slack plus lead), read bank by
+       bank at the first placement with the tree. The area recovery leaves
+       those paths alone below that allowance (2.84 ns,
+       ``RECOVERY_SRAM_INPUT_GUARD``).
+     - Run s11: the window is 0.242 to 0.410 ns, the skew bound binding
+       (a spread of 0.190 ns) under a least allowance of 2.81 ns (bank 5,
+       the queue's count into ``A_MEN``). The clock check passes at both
+       corners with leads of 0.318 to 0.359 ns, and its self-test fails on
+       release 1.1's balanced SRAM clocks, whose leads lie below the
+       window. No lead above the upper end was tried. At sign-off the
+       least allowance is 2.86 ns (bank 6, the same path).
+   * - C2
+     - low
+     - The floorplan check was to hold 60% utilization within a tolerance,
+       while the outline is fixed at 330 rows, so the check would fail a
+       layout in the right outline whose netlist is of another size.
+     - The check holds the fixed outline (330 rows, the die, the keep-out
+       by its size) and reports utilization. The specification derives
+       59.93% from release 1.2's netlist.
+     - ``make compact-check-floorplan`` on layout k11 passes 17 items and
+       reports 59.53% (run s11). Its self-test fails on a release 1.4
+       floorplan with the keep-out by fractions (keep-out rows) and on
+       release 1.2's outline (fixed outline).
+   * - C3
+     - low
+     - The 13% rise in power density is a die average. Over the
+       standard-cell region, which shrinks from 2.04 to 1.62 mm2, it rises
+       by about 25%, most of it at the crossbar and the ingress, where a
+       worst-instance figure need not show it.
+     - The static drop is read at the crossbar and the ingress as well as
+       at the worst instance.
+     - The static drop in each of run s11's power windows, by unit with
+       ``scripts/drop_by_unit.py`` (``make compact-drops``): at the
+       crossbar and the ingress 0.021% and 0.026% over the sustained
+       traffic and 0.017% and 0.013% over the memory test, against a worst
+       instance of 0.043% and 0.056% (run s11).
+   * - C4
+     - low
+     - The plan gave 53.5% for release 1.1's function in release 1.0's
+       outline, where the floorplan check measures 52.34%.
+     - The section gives 52.34%.
+     - The floorplan check's report on release 1.2's layout, 52.34% (run
+       s6), beside release 1.4's 59.53% (run s11). Run s12 runs both again
+       from a clean clone.
+   * - C5
+     - high
+     - The fast-corner hold target of +0.055 ns looked as if it undid
+       release 1.3's hold step.
+     - No fix was needed. +0.055 ns is release 1.3's guard, the margin on
+       the global routes stays 0.100 ns, and release 1.3 signs off at
+       +0.059 ns. Release 1.4 traces the loss again on its layout.
+     - Run s11: hold at sign-off is +0.084 ns fast and +0.289 ns slow. On
+       the saved stages the fast corner falls from the repair target of
+       +0.100 ns to +0.050 ns at the ECO's extraction, a loss of 0.050 ns
+       against release 1.3's 0.045 ns. The points inside the stages were
+       not traced.
+   * - C6
+     - medium
+     - The watched paths left out the engine's and the memory test's read
+       and clear addresses into the westmost SRAMs, which lose the whole
+       lead as well.
+     - These paths are on the watched list from the first placement on,
+       and they count in the upper end's setup allowance.
+     - ``make compact-sram-inputs`` and ``make
+       compact-sram-inputs-signoff``: the worst path into each bank's SRAM
+       inputs by source, at the first placement with the tree and at
+       sign-off (run s11). The least allowances are 2.81 and 2.86 ns from
+       the queue, 5.64 and 5.58 ns from the write stage, 4.37 and 4.46 ns
+       from the engine and 3.50 and 3.18 ns from the memory test.
+   * - C7
+     - low
+     - The power windows were to stay at or below release 1.3's while the
+       clock tree is rebuilt, so a new tree that draws slightly more would
+       fail them.
+     - The windows are held within 1% of release 1.3's.
+     - The two window runs of run s11: 80.97 mW over the sustained traffic
+       (release 1.3: 80.65 mW, +0.39%) and 73.55 mW over one memory test
+       (73.19 mW, +0.49%).
+   * - C8
+     - low
+     - The outline was solved from release 1.2's netlist, while release
+       1.3's steps synthesize at the greatest effort, so the stated
+       utilization was not that of the netlist laid out.
+     - Release 1.4 lays out release 1.3's netlist, and the outline stays
+       solved from release 1.2's. The specification states the
+       utilization of the netlist laid out.
+     - The floorplan check's utilization line on layout k11 (run s11):
+       1,684,455 um2 over 2,829,550 um2 of free core, 59.53%, read from
+       the synthesis report that it names. That build's synthesized
+       netlist is the same file as release 1.3's.

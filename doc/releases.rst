@@ -1,12 +1,15 @@
 Release notes
 =============
 
-flim_engine has three signed-off releases and a fourth, release 1.3,
-whose sign-off is open on its cell area goal. ``make signoff`` builds all
-four from one checkout. Release 1.0 is the block at 115 MHz. Release 1.1
-adds a memory test as a functional ECO on release 1.0's routed database.
-Release 1.2 is release 1.1's function at 125 MHz, laid out again from
-synthesis on. Figures are at the aged slow corner unless a row names
+flim_engine has four signed-off releases, 1.0, 1.1, 1.2 and 1.4, and
+release 1.3, whose sign-off is open on its cell area goal. Release 1.4
+passes sign-off with one project check, the trunk report, open. ``make
+signoff`` builds all five from one checkout. Release 1.0 is the block at
+115 MHz. Release 1.1 adds a memory test as a functional ECO on release
+1.0's routed database. Release 1.2 is release 1.1's function at 125 MHz,
+laid out again from synthesis on. Release 1.3 lays release 1.2 out again
+with fewer cells, and release 1.4 puts release 1.2's function in a smaller
+outline. Figures are at the aged slow corner unless a row names
 another corner, and the runs named here have their records in ``runs/``.
 
 Release 1.0
@@ -662,3 +665,278 @@ Open items
   that figure.
 * Release 1.2's open items carry over, except the reset release chain
   and the untraced hold loss.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2's function, RTL, registers, VERSION and clock
+schedule in a 2:1 outline of 330 rows, solved for 60% starting
+utilization. The die is 2540.16 x 1270.08 um against release 1.2's 2698.92
+x 1349.46 um, and the PLL keep-out keeps release 1.0's size. Release 1.4
+keeps release 1.2's pin sides and pin order, but its outline, pin
+positions, feed points and hand-off views are new, so it is not a drop-in
+for release 1.2 (*Integration notes*, section Compact outline (release
+1.4)). It is closed at 8.000 ns under the same grade, and
+its limits are release 1.2's with the outline at most 3,226,300 um2. The
+project holds it to at most 26.5 mW over the whole workload and to the
+traffic and memory test windows within 1% of release 1.3's.
+
+========================= ===================================================
+commit                    4677096 (layout settings), 4240cc4 (lead window),
+                          da3e2eb (checks)
+tag                       none: the trunk report is open
+VERSION register          0x0110
+sign-off configuration    ``signoff/flim_engine-125mhz-compact.toml``
+build folder              ``build/flim_engine-125mhz-compact/``
+runs                      k1 to k11 (layouts), k12 (the trunk report), x1
+                          (the strip and the westmost queues), b3 (cells
+                          added), s11 (sign-off and release bars), s12 (all
+                          five releases from a clean clone)
+========================= ===================================================
+
+``make compact-final`` lays out release 1.3's synthesized netlist (27,552
+cells with ties, synthesis at its greatest effort) with release 1.3's
+layout steps and the settings of ``compact/compact.mk``. These fix the
+outline at 330 rows and the keep-out at its size, start the TopMetal1
+straps 19.57 um from the core's west edge, hold the clock tree builder to
+buffers and put a ``sg13g2_buf_8`` at each pair's SRAM clock pins. They
+also keep SRAM input paths under 2.84 ns out of the recovery and give the
+SRAM clock pins a hold uncertainty of 0.15 ns in the ECO's hold repair
+(*flim_engine specification*, section Release 1.4: compact outline).
+
+================================ ==================================================
+command                          what it does
+================================ ==================================================
+``make compact-final``           the layout, in ``build/flim_engine-125mhz-compact/``
+``make compact-signoff``         the sign-off run
+``make compact-power``           power and static drop over the sustained traffic
+                                 and over one memory test
+``make compact-checks``          the project checks and their self-tests
+``make compact-path-groups``     the worst slack of each path group, against
+                                 sign-off's
+``make compact-sram-inputs``     the SRAM input paths by source on a saved stage
+                                 (``compact-sram-inputs-signoff`` on the final
+                                 netlist with sign-off's parasitics)
+``make compact-drops``           the static drop by unit over the windows of
+                                 releases 1.3 and 1.4
+``make compact-strip-reports``   the strip and data-flow reports of run x1
+``make compact-handoff``         the hand-off views
+================================ ==================================================
+
+``make ci`` runs release 1.4's flow through global placement, the early
+sign-off run on that placement and the equivalence proof of the placed
+netlist (``ci-compact``, 155 s in a CI run).
+
+In run s11, ``signoff run --record`` gave SIGNOFF PASS with 29 checks
+passed and wrote release 1.4's 19 figures to the record, and ``signoff run
+--release`` on the same layout gave SIGNOFF PASS with 30 checks passed, the
+record check holding all 21 items. Both power windows stayed within 1% of
+release 1.3's, and every project check passed but the trunk report.
+
+.. image:: layout_1_4.png
+   :alt: routed layout of release 1.4, the compact outline, eight SRAMs along the north edge, keep-out at the southwest
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.2 (s6, s7)
+     - release 1.3 (s8, s9)
+     - release 1.4 (s11)
+   * - die
+     - 2:1; at most 3,226,300 um2 (1.4)
+     - 2698.92 x 1349.46 um
+     - 2698.92 x 1349.46 um
+     - 2540.16 x 1270.08 um (3,226,206 um2)
+   * - utilization in the fixed outline
+     - 60% at the start (1.4), stated
+     - 52.34%
+     - 51.99%
+     - 59.53% (59.93% for release 1.2's netlist)
+   * - placed cells
+     - about 32,000
+     - 34,992
+     - 33,395
+     - 33,048
+   * - cell area
+     - at most 610,000 um2 (1.3)
+     - 628,049 um2
+     - 617,228 um2
+     - 615,541 um2
+   * - SRAM read into ``rd_q``, slow
+     - not below +0.190 ns
+     - +0.190 ns
+     - +0.190 ns
+     - +0.263 ns (bank 7; +0.263 to +0.282 ns by bank)
+   * - pipelined divider, slow
+     - no negative slack
+     - +0.535 ns
+     - +0.612 ns
+     - +0.638 ns
+   * - other path groups, slow
+     - no negative slack
+     - forwarding +1.172, crossbar +0.929, sequential divider +0.788 ns
+     - forwarding +1.070, crossbar +0.932, sequential divider +0.844 ns
+     - forwarding +1.113, crossbar +0.868, sequential divider +0.557 ns
+   * - hold, fast / slow
+     - no negative slack
+     - +0.055 / +0.222 ns
+     - +0.059 / +0.195 ns
+     - +0.084 / +0.289 ns
+   * - reset release, ``func`` / ``shift``
+     - planned tree; reset tree check
+     - +1.070 / +0.266 ns, a chain 20 deep
+     - +5.660 / +5.383 ns, a tree 4 deep of 107 buffers
+     - +5.636 / +5.377 ns, a tree 4 deep of 107 buffers
+   * - stamp ports, 3.5 ns outside
+     - no negative slack
+     - inputs +1.203 ns, ``stamp_ready`` +3.319 ns
+     - inputs +1.654 ns, ``stamp_ready`` +3.080 ns
+     - inputs +1.346 ns, ``stamp_ready`` +3.249 ns
+   * - link ports, 9 ns outside
+     - no negative slack
+     - inputs +7.251 ns, outputs +8.751 ns
+     - inputs +7.425 ns, outputs +8.788 ns
+     - inputs +7.481 ns, outputs +8.773 ns
+   * - core clock skew, slow / fast (project)
+     - 0.6 ns
+     - 0.439 / 0.202 ns
+     - 0.578 / 0.280 ns
+     - 0.564 / 0.219 ns
+   * - core clock insertion, slow
+     - 2.7 ns
+     - 2.072 ns
+     - 2.181 ns
+     - 1.901 ns
+   * - SRAM clock lead over its own ``rd_q`` flops
+     - 0.15 to 0.46 ns (1.2), 0.269 to 0.436 ns (1.3), 0.242 to 0.410 ns
+       (1.4)
+     - 0.260 to 0.337 ns
+     - 0.270 to 0.314 ns
+     - 0.318 to 0.359 ns, all 16 pins in the window
+   * - max transition, slow, data / clock
+     - 0.9 / 0.45 ns
+     - 0.765 / 0.365 ns
+     - 0.819 / 0.286 ns
+     - 0.818 / 0.265 ns
+   * - clock trunks
+     - Metal4 and Metal5, double width, report clean
+     - 584 nets, none failing
+     - 597 nets, none failing
+     - 464 nets, 2 failing, open
+   * - full scan, clock gating
+     - every flop on eight chains; every enabled group gated
+     - flush of 7,268 bits passes; 86.4% behind a gate
+     - flush of 7,268 bits passes; 86.4% behind a gate
+     - flush of 7,268 bits passes; 86.4% behind a gate
+   * - power and static drop, whole workload
+     - at most 26.5 mW; 2% per rail
+     - 26.3 mW, 0.060%
+     - 26.3 mW (26.34), 0.033%
+     - 26.41 mW, 0.031% VDD / 0.026% VSS
+   * - power and static drop, sustained traffic
+     - within 1% of release 1.3's (1.4)
+     - 80.6 mW, 0.061%
+     - 80.7 mW (80.65), 0.040%
+     - 80.97 mW (+0.39%), 0.039% / 0.043%
+   * - power and static drop, one memory test
+     - within 1% of release 1.3's (1.4)
+     - 73.1 mW, 0.061%
+     - 73.2 mW (73.19), 0.046%
+     - 73.55 mW (+0.49%), 0.056% / 0.042%
+   * - pins and keep-out
+     - release 1.2's pin sides and order; keep-out 674.73 x 449.82 um
+       (1.4)
+     - release 1.1's
+     - equal to release 1.2's
+     - release 1.2's sides and order, 229 of 249 pins at other positions;
+       keep-out at its size (floorplan check, LEF check)
+   * - feed points
+     - generated from the final layout (1.4)
+     - 461 VDD, 390 VSS (release 1.0's file)
+     - 461 VDD, 390 VSS (release 1.0's file)
+     - 360 VDD, 366 VSS (release 1.4's file)
+   * - throughput, pass, memory test
+     - at least 6.0 and 8.0 a cycle, under 8,400 cycles
+     - 6.871, 8.000, 8,255; 49.2 us
+     - 6.871, 8.000, 8,255; 49.2 us
+     - 6.871, 8.000, 8,255; 49.2 us
+   * - DRC and LVS
+     - kit decks, no waiver
+     - 0 results, LVS matches
+     - 0 results, LVS matches
+     - 0 results, LVS matches
+
+The paths into the SRAM inputs lose the whole lead, so the lead window's
+upper end is bounded by their setup allowance as well as by the skew
+limit. Their least allowance (slack plus lead) is 2.81 ns at the first
+placement with the tree and 2.86 ns at sign-off, from the queue's count
+flops into ``A_MEN`` (``make compact-sram-inputs``, run s11), so the skew
+limit sets the upper end. Run b3 breaks the added cells down against
+release 1.3's, and run x1 reads the strip and the westmost queues.
+
+Checks
+~~~~~~
+
+``make compact-checks`` ran on run s11's layout with the checks of commit
+da3e2eb. The floorplan check passed 17 items, holding the fixed outline of
+330 rows, the keep-out by its size and the rows under its halo, and release
+1.2's pin sides and order, and reported 59.53% utilization. The clock check
+passed at both corners with every SRAM clock pin in release 1.4's window.
+The gating share, the scan flush, the four-state reset run, the crossbar
+order check, the reset tree check and the feed point comparison passed.
+The self-tests failed on their bad inputs: the clock check on release
+1.1's balanced SRAM clocks, the floorplan check on a release 1.4 floorplan
+with the keep-out by fractions and on release 1.2's outline, the LEF
+comparison on two swapped stamp pins, and the reset tree check on release
+1.2's chain. The trunk report failed (Open items).
+
+Open items
+~~~~~~~~~~
+
+* The trunk report fails two of the 464 trunk nets, each with a short
+  Metal5 piece at the default 0.20 um width. One is 1.81 um of
+  ``clknet_leaf_17_core_clk`` at (504.38, 860.83) um in channel 0, the
+  westmost channel's branch, which feeds the lead branch and the pins
+  buffer of banks 0 and 1. The other is 0.46 um of ``clknet_0__00524_`` at
+  (2413.34, 246.02) um. Both lie beside a TopMetal1 strap's via column. The
+  route and ECO stages widen every tapered trunk piece to the rule's width,
+  the widened piece breaks the spacing to the column's Metal5 pads, and the
+  router narrows it again. A scripted ECO step that moved the nearest trunk
+  cell clear of the column (layout k12) cleared the second net but not the
+  first, whose piece lies mid-route along the channel and not at a pin.
+  Layout k12 went to no sign-off run. ``signoff/pending`` lists the item,
+  and sign-off's checks all pass on the layout.
+* Because of the trunk report, ``make compact-handoff`` stops before its
+  manifest (Hand-off below).
+* CI ran on commit 8f0114d, before the commits that set release 1.4's lead
+  window and hold the floorplan check's pins to release 1.2's layout. Those
+  commits change checks, reports and documents, and no stage's inputs (run
+  s11).
+* Run s11 signed off the layout of the development build. The build of all
+  five releases by ``make signoff`` from a clean clone is run s12.
+* The hold trace timed the saved stages in sessions of their own. The
+  stage reruns did not give the build's layout again, so the points inside
+  the stages are not traced (run s11).
+* Run b3 counts the added cells by cause but does not time them, so it does
+  not say why design repair added 188 cells more than in release 1.3.
+* The size is 33,048 placed cells against the planned 32,000, 3.3% over.
+* Release 1.2's open items carry over, except the reset release chain and
+  the untraced hold loss.
+
+Hand-off
+~~~~~~~~
+
+``make compact-handoff`` builds the views in
+``build/flim_engine-125mhz-compact/handoff/`` and holds the hand-off LEF's
+pins to release 1.2's by side and order (``make compact-lef-pins``: 249
+signal pins on the same edges in the same order, 174 south, 57 east and 18
+west). On run s11's layout every read-back passed, but the step stops at
+the trunk report before it writes ``manifest.csv``, so the folder has no
+manifest and no trunk report and the target fails. The integration notes
+say what differs at the chip and what the missing manifest means for the
+views.

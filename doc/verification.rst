@@ -302,9 +302,66 @@ area-checks`` also runs the clock check's self-test with release 1.3's
 window on release 1.1's balanced SRAM clocks. ``make area-handoff`` holds
 release 1.3's LEF pins to release 1.2's, shape by shape.
 
+``make compact-checks`` runs release 1.3's checks on the layout of release
+1.4: the floorplan check, the trunk report, the clock check, the gating
+share, the scan flush, the four-state reset run, the crossbar order check
+and the reset tree check. The floorplan check is release 1.4's, and the
+clock check holds release 1.4's lead window of 0.242 to 0.410 ns
+(specification, section Release 1.4: compact outline). It adds the feed
+point comparison and release 1.4's self-tests:
+
+============================= ================================================
+check                         what it holds for release 1.4
+============================= ================================================
+``compact-check-floorplan``   everything ``check-floorplan`` holds, with the
+                              outline fixed at 330 rows (die 2540.16 x
+                              1270.08 um), the keep-out at its own size, no
+                              row in the keep-out and its halo and a hard
+                              placement blockage over both, and release
+                              1.2's pin sides and pin order but not their
+                              positions. Utilization in the fixed outline is
+                              reported.
+``compact-feed-points``       the feed points committed for sign-off equal
+                              those generated from the final layout
+``compact-lef-pins``          the hand-off LEF's signal pins on release 1.2's
+                              edges in release 1.2's order, run by
+                              ``make compact-handoff``
+============================= ================================================
+
+``make compact-check-selftest`` shows the floorplan check failing on a
+release 1.4 floorplan with the keep-out left to the die's fractions (it
+fails the keep-out rows, among others) and on release 1.2's layout, whose
+outline is not the fixed one. It needs release 1.4's synthesized netlist,
+from which it runs the floorplan stage again. It also shows the LEF
+comparison passing release 1.2's LEF against itself and failing it with
+``stamp_data[0]`` and ``stamp_data[1]`` swapped. ``make compact-checks``
+runs the clock check's self-test with release 1.4's window on release
+1.1's balanced SRAM clocks, which fails at all 16 SRAM clock pins, and the
+reset tree check's self-test.
+
+Two reports of release 1.4 stand outside ``make compact-checks``, and
+neither has a self-test target. ``make compact-sram-inputs`` times the
+worst setup path into each bank's SRAM inputs from each source (the bank's
+queue, its write stage, the engine, the memory test and any other start
+point) on a saved stage, by default the clock tree stage with placement
+parasitics. ``make compact-sram-inputs-signoff`` does the same on the
+final netlist with sign-off's parasitics. Each line gives the slack, the
+bank's lead over the mean of its ``rd_q`` flops and the setup allowance,
+their sum. The report fails where a bank named in ``SRAM_INPUTS_BANKS``
+has no SRAM or no ``rd_q`` flops, or where no least allowance results.
+Run by hand with ``SRAM_INPUTS_BANKS=8`` on release 1.4's layout, it stops
+with ``bank 8 has no SRAM``. ``make compact-strip-reports`` reads the
+strip under the westmost pair and the data flow of releases 1.2 to 1.4
+(run x1). ``scripts/strip_report.py`` stops on a placed DEF that lacks a
+unit it places. Run by hand on a DEF in release 1.2's outline with the
+crossbar's cells taken out, it fails with ``no cells named u_crossbar.*``.
+
 ``make signoff`` runs the sign-off runs through a job runner
 (``scripts/signoff_jobs.py``) that fails the target where a run is
 killed, crashes, times out or ends with no verdict line, and names the
-run and the reason in its last lines. ``make signoff-jobs-selftest``, a
-step of ``make ci``, shows it failing on a killed run, a timed-out run and
-a run that ends with no verdict, and passing a run with one.
+run and the reason in its last lines. The runner is a build script, so its
+self-test is no longer a step of ``make ci`` or a target of the Makefile.
+Its one run, which showed the runner failing on a killed run, a timed-out
+run and a run that ends with no verdict, and passing a run with one, is
+recorded in run j1 with the target as it stood, so that you can repeat it
+by hand.
