@@ -917,8 +917,11 @@ Open items
   window and hold the floorplan check's pins to release 1.2's layout. Those
   commits change checks, reports and documents, and no stage's inputs (run
   s11).
-* Run s11 signed off the layout of the development build. The build of all
-  five releases by ``make signoff`` from a clean clone is run s12.
+* Run s11 signed off the layout of the development build. Run s12 rebuilt
+  all five releases from a clean clone of da3e2eb to the same final DEFs
+  (release 1.4's 4ec9aa7a) and gave release 1.4 SIGNOFF PASS again, with
+  its record check passed, but ``make signoff`` fails there on release
+  1.4's trunk report.
 * The hold trace timed the saved stages in sessions of their own. The
   stage reruns did not give the build's layout again, so the points inside
   the stages are not traced (run s11).

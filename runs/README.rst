@@ -300,6 +300,17 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 615,541 + 1,205,201 SRAM
      - 33,048 placed
 
+   * - s12
+     - da3e2eb (clean clone, releases 1.0 to 1.4)
+     - ``make signoff``, 111.7 min, exit non-zero: the five layouts to the same final DEFs; 1.0, 1.1, 1.2, 1.4 PASS, 1.3 OPEN (cell area); peaks 12.3 to 14.0 GiB; every project check PASS but release 1.4's trunk report
+     - as s10, +0.263 (1.4)
+     - 0.000
+     - as s10, +0.084 (1.4)
+     - none
+     - 0
+     - as s9 and s11
+     - as s9 and s11
+
 Records
 -------
 
@@ -362,3 +373,5 @@ Records
   bars, windows, hand-off, project checks and hold trace.
 * ``b3_cell_breakdown.rst``: the cells that release 1.4's layout adds,
   against release 1.3's.
+* ``s12_five_releases.rst``: releases 1.0 to 1.4 from a clean clone, with
+  each run's peak memory and wall time.
