@@ -53,11 +53,15 @@ COMPACT_LEAD_PIN_BUFFER ?= sg13g2_buf_8
 # margin of release 1.4)
 COMPACT_ECO_SRAM_HOLD ?= 0.15
 
+# Guard of the grid's shapes beside a narrowed trunk, and its reach, in um
+COMPACT_TRUNK_PAD_GUARD ?= 0.15
+COMPACT_TRUNK_PAD_WINDOW ?= 10
+
 # Release 1.3's layout settings, then release 1.4's, one a line by stage
 # Every stage: release 1.4's hooks and the files they source
 COMPACT_LAYOUT_SETTINGS  = STAGE_EXTRA_TCL=compact/stages.tcl
 COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_INPUTS="$(COMPACT_STAGE_INPUTS)"
-COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_SETTINGS="recovery=100,$(AREA_RECOVERY_GUARD) spend_slack=1 read_flop_reach=$(AREA_READ_FLOP_REACH) sram_input_guard=$(COMPACT_SRAM_INPUT_GUARD) eco_sram_hold=$(COMPACT_ECO_SRAM_HOLD)"
+COMPACT_LAYOUT_SETTINGS += STAGE_EXTRA_SETTINGS="recovery=100,$(AREA_RECOVERY_GUARD) spend_slack=1 read_flop_reach=$(AREA_READ_FLOP_REACH) sram_input_guard=$(COMPACT_SRAM_INPUT_GUARD) eco_sram_hold=$(COMPACT_ECO_SRAM_HOLD) pad_guard=$(COMPACT_TRUNK_PAD_GUARD),$(COMPACT_TRUNK_PAD_WINDOW)"
 # Floorplan: the fixed outline and the keep-out by size
 COMPACT_LAYOUT_SETTINGS += CORE_ROWS=$(COMPACT_ROWS)
 COMPACT_LAYOUT_SETTINGS += CORE_UTILIZATION=$(COMPACT_UTILIZATION)
@@ -74,6 +78,12 @@ COMPACT_LAYOUT_SETTINGS += SRAM_LEAD_PIN_BUFFER=$(COMPACT_LEAD_PIN_BUFFER)
 COMPACT_LAYOUT_SETTINGS += RECOVERY_SRAM_INPUT_GUARD=$(COMPACT_SRAM_INPUT_GUARD)
 # ECO: the hold uncertainty of the SRAM clock pins in the hold repair
 COMPACT_LAYOUT_SETTINGS += ECO_SRAM_HOLD_UNCERTAINTY=$(COMPACT_ECO_SRAM_HOLD)
+# ECO: routing obstructions around the grid's Metal4 and Metal5 shapes
+# within 10 um of a place where the router narrows a trunk beside them, 0.15
+# um wider than each shape, for the trunk's route again: the track next to a
+# pad (0.14 um off it at the trunk's 0.40 um width) is closed, and the track
+# after it (0.62 um off) keeps the rule's 0.42 um spacing to the obstruction
+COMPACT_LAYOUT_SETTINGS += TRUNK_PAD_GUARD=$(COMPACT_TRUNK_PAD_GUARD) TRUNK_PAD_WINDOW=$(COMPACT_TRUNK_PAD_WINDOW)
 # Any further settings of a trial layout
 COMPACT_LAYOUT_SETTINGS += $(COMPACT_EXTRA_SETTINGS)
 COMPACT_EXTRA_SETTINGS ?=
