@@ -124,7 +124,11 @@ GRADE_LEF_REFERENCE_NAME ?= release_1_1
 # Extra arguments of the LEF pin comparison (empty: shape by shape)
 GRADE_LEF_COMPARE_ARGS ?=
 
+# The LEF comparison writes its report into the views' folder after the
+# manifest, so a report left by an earlier run is removed first: the
+# manifest fails on a file that it does not list.
 grade-handoff: grade-final
+	rm -f $(GRADE_BUILD)/handoff/checks/lef_pins_$(GRADE_LEF_REFERENCE_NAME).txt
 	$(GRADE_MAKE) handoff HANDOFF_TOLERANCE=$(GRADE_HANDOFF_TOLERANCE)
 	python3 eco/lef_pins_equal.py --reference $(GRADE_LEF_REFERENCE) $(GRADE_LEF_COMPARE_ARGS) \
 	  --view $(GRADE_BUILD)/handoff/$(DESIGN_NAME).lef \
