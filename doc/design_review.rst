@@ -464,7 +464,10 @@ The plan's section on the compact outline of the 125 MHz grade was read by
 two reviewers. They reported eight findings, C1 to C8. Seven were fixed in
 the plan or the specification, and C5 needed no fix, since the figure it
 questioned was release 1.3's guard. The covering runs are those of
-layout k11, signed off in run s11.
+layout k11, signed off in run s11. Layout k13 is k11 with the ECO's last
+routing step added (the grid's pads guarded where a trunk was narrowed);
+run s13 signed it off with the same figures, power windows and check
+lines but the trunk report, which now passes.
 
 .. list-table::
    :header-rows: 1

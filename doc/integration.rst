@@ -618,7 +618,7 @@ Release 1.4 and later.
 
 ``make compact-handoff`` writes the files of the table in the section
 Hand-off views above, written for release 1.4, into
-``build/flim_engine-125mhz-compact/handoff/``. On the layout of run s11
+``build/flim_engine-125mhz-compact/handoff/``. On the layout of run s13
 these read-backs passed:
 
 ======================================== ===================================================
@@ -637,13 +637,12 @@ file                                     read-back
                                          1 ps
 ======================================== ===================================================
 
-The step then stops at the trunk report, which fails on two of the 464
-trunk nets, before it writes ``manifest.csv``. The folder therefore holds
-every view and read-back and ``pins.csv``, but no ``reports/trunks.txt`` and
-no manifest, and ``make compact-handoff`` fails. No file list with
-checksums ties the views to each other or to the layout. Until the trunk
-report passes, take release 1.4's views as a preliminary hand-off, written
-from the final layout whose DEF has the SHA-256 4ec9aa7a... (run s11).
+The step then writes ``reports/trunks.txt`` (464 trunk nets, none
+failing) and ``manifest.csv``, which lists 33 files with their SHA-256,
+corner or mode and the step that wrote each; the LEF comparison against
+release 1.2's is written after it. The views come from the final layout
+whose DEF has the SHA-256 b34e9cee... (run s13). Run s11's layout, whose
+views had no manifest, is replaced.
 
 Clocks and power
 ~~~~~~~~~~~~~~~~
@@ -660,7 +659,7 @@ pins are the earliest sinks, 0.318 to 0.359 ns before their own read-data
 flops at the slow corner. The shift clock stays at 20 MHz.
 
 Sign-off's power and static drop over the three windows (runs s7, s8 and
-s11):
+s13):
 
 ======================== ============ ============ ============ ==========================
 window                   release 1.2  release 1.3  release 1.4  static drop, 1.4 (VDD / VSS)

@@ -2,8 +2,7 @@ Release notes
 =============
 
 flim_engine has four signed-off releases, 1.0, 1.1, 1.2 and 1.4, and
-release 1.3, whose sign-off is open on its cell area goal. Release 1.4
-passes sign-off with one project check, the trunk report, open. ``make
+release 1.3, whose sign-off is open on its cell area goal. ``make
 signoff`` builds all five from one checkout. Release 1.0 is the block at
 115 MHz. Release 1.1 adds a memory test as a functional ECO on release
 1.0's routed database. Release 1.2 is release 1.1's function at 125 MHz,
@@ -682,16 +681,16 @@ project holds it to at most 26.5 mW over the whole workload and to the
 traffic and memory test windows within 1% of release 1.3's.
 
 ========================= ===================================================
-commit                    4677096 (layout settings), 4240cc4 (lead window),
-                          da3e2eb (checks)
-tag                       none: the trunk report is open
+commit                    2f867a0 (layout settings), 3990017 (hand-off)
+tag                       v1.4
 VERSION register          0x0110
 sign-off configuration    ``signoff/flim_engine-125mhz-compact.toml``
 build folder              ``build/flim_engine-125mhz-compact/``
-runs                      k1 to k11 (layouts), k12 (the trunk report), x1
-                          (the strip and the westmost queues), b3 (cells
-                          added), s11 (sign-off and release bars), s12 (all
-                          five releases from a clean clone)
+runs                      k1 to k11 (layouts), k12 and k13 (the trunk
+                          report), x1 (the strip and the westmost queues),
+                          b3 (cells added), s11 (first sign-off), s13
+                          (sign-off and release bars of layout k13), s12
+                          and s14 (all five releases from a clean clone)
 ========================= ===================================================
 
 ``make compact-final`` lays out release 1.3's synthesized netlist (27,552
@@ -700,9 +699,11 @@ layout steps and the settings of ``compact/compact.mk``. These fix the
 outline at 330 rows and the keep-out at its size, start the TopMetal1
 straps 19.57 um from the core's west edge, hold the clock tree builder to
 buffers and put a ``sg13g2_buf_8`` at each pair's SRAM clock pins. They
-also keep SRAM input paths under 2.84 ns out of the recovery and give the
-SRAM clock pins a hold uncertainty of 0.15 ns in the ECO's hold repair
-(*flim_engine specification*, section Release 1.4: compact outline).
+also keep SRAM input paths under 2.84 ns out of the recovery, give the
+SRAM clock pins a hold uncertainty of 0.15 ns in the ECO's hold repair,
+and let the ECO route a trunk again with the grid's pads beside it
+guarded where the router narrowed it (*flim_engine specification*,
+section Release 1.4: compact outline).
 
 ================================ ==================================================
 command                          what it does
@@ -727,14 +728,20 @@ command                          what it does
 sign-off run on that placement and the equivalence proof of the placed
 netlist (``ci-compact``, 155 s in a CI run).
 
-In run s11, ``signoff run --record`` gave SIGNOFF PASS with 29 checks
-passed and wrote release 1.4's 19 figures to the record, and ``signoff run
---release`` on the same layout gave SIGNOFF PASS with 30 checks passed, the
-record check holding all 21 items. Both power windows stayed within 1% of
-release 1.3's, and every project check passed but the trunk report.
+In run s13, on layout k13, ``signoff run --record`` gave SIGNOFF PASS
+with 29 checks passed and wrote release 1.4's 19 figures to the record
+(the same figures as run s11's on layout k11), and ``signoff run
+--release`` on the same layout gave SIGNOFF PASS with 30 checks passed,
+the record check holding all 21 items. Both power windows stayed within
+1% of release 1.3's, and every project check passed, the trunk report
+with 464 trunk nets and none failing. Run s11 had signed off layout k11, whose
+trunk report failed two of the 464 trunk nets with a short Metal5 piece
+at the default width beside a TopMetal1 strap's via column. Layout k13
+routes those places again in the ECO with the grid's pads guarded (run
+k13) and is otherwise k11's.
 
 .. image:: layout_1_4.png
-   :alt: routed layout of release 1.4, the compact outline, eight SRAMs along the north edge, keep-out at the southwest
+   :alt: routed layout of release 1.4 (run s13, layout k13), the compact outline, eight SRAMs along the north edge, keep-out at the southwest
 
 Results
 ~~~~~~~
@@ -746,7 +753,7 @@ Results
      - specification
      - release 1.2 (s6, s7)
      - release 1.3 (s8, s9)
-     - release 1.4 (s11)
+     - release 1.4 (s13)
    * - die
      - 2:1; at most 3,226,300 um2 (1.4)
      - 2698.92 x 1349.46 um
@@ -827,7 +834,7 @@ Results
      - Metal4 and Metal5, double width, report clean
      - 584 nets, none failing
      - 597 nets, none failing
-     - 464 nets, 2 failing, open
+     - 464 nets, none failing
    * - full scan, clock gating
      - every flop on eight chains; every enabled group gated
      - flush of 7,268 bits passes; 86.4% behind a gate
@@ -882,46 +889,22 @@ release 1.3's, and run x1 reads the strip and the westmost queues.
 Checks
 ~~~~~~
 
-``make compact-checks`` ran on run s11's layout with the checks of commit
-da3e2eb. The floorplan check passed 17 items, holding the fixed outline of
+``make compact-checks`` ran on run s13's layout with the checks of commit
+3990017. The floorplan check passed 17 items, holding the fixed outline of
 330 rows, the keep-out by its size and the rows under its halo, and release
 1.2's pin sides and order, and reported 59.53% utilization. The clock check
 passed at both corners with every SRAM clock pin in release 1.4's window.
-The gating share, the scan flush, the four-state reset run, the crossbar
-order check, the reset tree check and the feed point comparison passed.
-The self-tests failed on their bad inputs: the clock check on release
-1.1's balanced SRAM clocks, the floorplan check on a release 1.4 floorplan
-with the keep-out by fractions and on release 1.2's outline, the LEF
-comparison on two swapped stamp pins, and the reset tree check on release
-1.2's chain. The trunk report failed (Open items).
+The trunk report passed with 464 trunk nets and none failing. The gating
+share, the scan flush, the four-state reset run, the crossbar order check,
+the reset tree check and the feed point comparison passed. The self-tests
+failed on their bad inputs: the clock check on release 1.1's balanced SRAM
+clocks, the floorplan check on a release 1.4 floorplan with the keep-out by
+fractions and on release 1.2's outline, the LEF comparison on two swapped
+stamp pins, and the reset tree check on release 1.2's chain.
 
 Open items
 ~~~~~~~~~~
 
-* The trunk report fails two of the 464 trunk nets, each with a short
-  Metal5 piece at the default 0.20 um width. One is 1.81 um of
-  ``clknet_leaf_17_core_clk`` at (504.38, 860.83) um in channel 0, the
-  westmost channel's branch, which feeds the lead branch and the pins
-  buffer of banks 0 and 1. The other is 0.46 um of ``clknet_0__00524_`` at
-  (2413.34, 246.02) um. Both lie beside a TopMetal1 strap's via column. The
-  route and ECO stages widen every tapered trunk piece to the rule's width,
-  the widened piece breaks the spacing to the column's Metal5 pads, and the
-  router narrows it again. A scripted ECO step that moved the nearest trunk
-  cell clear of the column (layout k12) cleared the second net but not the
-  first, whose piece lies mid-route along the channel and not at a pin.
-  Layout k12 went to no sign-off run. ``signoff/pending`` lists the item,
-  and sign-off's checks all pass on the layout.
-* Because of the trunk report, ``make compact-handoff`` stops before its
-  manifest (Hand-off below).
-* CI ran on commit 8f0114d, before the commits that set release 1.4's lead
-  window and hold the floorplan check's pins to release 1.2's layout. Those
-  commits change checks, reports and documents, and no stage's inputs (run
-  s11).
-* Run s11 signed off the layout of the development build. Run s12 rebuilt
-  all five releases from a clean clone of da3e2eb to the same final DEFs
-  (release 1.4's 4ec9aa7a) and gave release 1.4 SIGNOFF PASS again, with
-  its record check passed, but ``make signoff`` fails there on release
-  1.4's trunk report.
 * The hold trace timed the saved stages in sessions of their own. The
   stage reruns did not give the build's layout again, so the points inside
   the stages are not traced (run s11).
@@ -938,8 +921,6 @@ Hand-off
 ``build/flim_engine-125mhz-compact/handoff/`` and holds the hand-off LEF's
 pins to release 1.2's by side and order (``make compact-lef-pins``: 249
 signal pins on the same edges in the same order, 174 south, 57 east and 18
-west). On run s11's layout every read-back passed, but the step stops at
-the trunk report before it writes ``manifest.csv``, so the folder has no
-manifest and no trunk report and the target fails. The integration notes
-say what differs at the chip and what the missing manifest means for the
-views.
+west). On run s13's layout every read-back passed and the step wrote
+``manifest.csv`` with the trunk report. The integration notes say what
+differs at the chip.

@@ -1659,8 +1659,9 @@ against 16.
 Figures against releases 1.2 and 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 against releases 1.2 and 1.3 (runs s11, s8 and s6; cells are
-counted as sign-off counts them, fill, decap and antenna diodes aside):
+Release 1.4 against releases 1.2 and 1.3 (runs s13, s8 and s6; run s11
+gave the same figures on layout k11; cells are counted as sign-off counts
+them, fill, decap and antenna diodes aside):
 
 ===================================== ============== ============== ==============
 figure                                release 1.2    release 1.3    release 1.4
@@ -1690,14 +1691,20 @@ traffic is 0.021% and 0.026% (release 1.3: 0.020% and 0.026%), and over
 the memory test 0.017% and 0.013% (release 1.3: 0.011% and 0.012%); the
 worst instances lie in the pipelines and the lifetime engine (run s11).
 
-One check is open. The trunk report finds two of the 464 trunk nets with
-a short Metal5 piece at the default width: 1.81 um of
-``clknet_leaf_17_core_clk``, the branch to the westmost channel, at
-(504.38, 860.83) um in channel 0, and 0.46 um of ``clknet_0__00524_`` at
-(2413.34, 246.02) um. Both lie beside a TopMetal1 strap's via column. The
-route and ECO stages widen every tapered trunk piece to the rule's width,
-the widened piece breaks the spacing to the column's Metal5 pads, and the
-router narrows it again. A scripted ECO step that moved the nearest trunk
-cell clear of the column (run k12) cleared the second net but not the
-first, whose piece lies along the channel away from any pin, and that
-layout went to no sign-off run. ``signoff/pending`` lists the item.
+Clock trunks
+~~~~~~~~~~~~
+
+Every trunk net passes the trunk report: 464 trunk nets, none failing
+(run s13). Beside a TopMetal1 strap's via column the router narrows a
+trunk to the default width where it passes the column's Metal4 or Metal5
+pads on the next track: there the rule's 0.40 um leaves 0.14 um to the
+pad, under the 0.21 um spacing, and 0.20 um leaves 0.24 um. Release 1.4's
+first signed layout had two such pieces, one on the branch to the
+westmost channel where it runs along channel 0 beside the VDD column
+(run s11). The ECO therefore widens every narrowed trunk piece, and
+around each one that still breaks the spacing to a supply shape it puts
+routing obstructions on Metal4 and Metal5, 0.15 um wider than each supply
+shape within 10 um, routes those places again and removes the
+obstructions. This closes the track next to a pad to any wire and leaves
+the track after it (0.62 um from the pad) to the rule's width and
+spacing. The grid and the cells stay where they are (run k13).

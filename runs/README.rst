@@ -310,6 +310,16 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - as s9 and s11
      - as s9 and s11
+   * - s13
+     - 2f867a0 (release 1.4, layout k13: the ECO's pad guards)
+     - sign-off PASS with --record and --release; every project check PASS, the trunk report with 464 nets and none failing; hand-off with its manifest
+     - +0.263
+     - 0.000
+     - +0.084
+     - none
+     - 0
+     - 615,541 + 1,205,201 SRAM
+     - 33,048 placed
 
 Records
 -------
@@ -364,9 +374,9 @@ Records
   sign-off runs at once, with each run's peak memory and wall time.
 * ``j1_job_runner.rst``: the sign-off job runner failing on a killed, a
   timed-out and a silent run, its one run before its self-test left CI.
-* ``k1_compact_layouts.rst``: release 1.4's layouts k1 to k12, the strap
+* ``k1_compact_layouts.rst``: release 1.4's layouts k1 to k13, the strap
   offset, the SRAM pins' lead buffer, the ECO's SRAM hold margin and the
-  trunk report.
+  trunk report, with the ECO's pad guards that clear it (k13).
 * ``x1_strip_data_flow.rst``: the macro row's position, the strip over the
   keep-out and the westmost queues, with congestion maps.
 * ``s11_release_1_4.rst``: release 1.4's sign-off, record row, release
@@ -375,3 +385,5 @@ Records
   against release 1.3's.
 * ``s12_five_releases.rst``: releases 1.0 to 1.4 from a clean clone, with
   each run's peak memory and wall time.
+* ``s13_release_1_4.rst``: release 1.4's layout k13 signed off with its
+  record row and release bars, every project check and the hand-off.

@@ -1,4 +1,4 @@
-Runs k1 to k11: release 1.4's layouts in the compact outline
+Runs k1 to k13: release 1.4's layouts in the compact outline
 ============================================================
 
 Release 1.4 lays out release 1.3's synthesized netlist (27,552 cells with
@@ -141,3 +141,50 @@ column. Timing at the final stage was k11's (setup +0.215 ns, fast hold
 +0.082 ns). k12 went to no sign-off run, and the step is not in the
 flow, so the signed layout keeps both failures, listed in
 ``signoff/pending``.
+
+k13: the grid's pads guarded where a trunk is narrowed
+------------------------------------------------------
+
+k12 showed that the narrow piece of ``clknet_leaf_17_core_clk`` does not
+follow a cell. Its route (dumped from k11's final database) runs north
+along channel 0 between x 489 and 519 um, and crosses the VDD strap's
+column at x 503.52 um on Metal4 in short pieces between the column's via
+stacks, one at every VDD rail. At y 861.84 um the stack's Metal4 pad
+(500.21 to 504.10 um) shuts that track, so the route steps up to Metal5
+and passes the stack's Metal5 pad (500.16 to 504.14 um) on the next track,
+x 504.48 um. At the rule's 0.40 um the piece stands 0.14 um from the pad,
+under the 0.21 um spacing; at 0.20 um it stands 0.24 um off, which is why
+the router narrows it there. The track after it, x 504.96 um, keeps 0.62
+um, which the rule's width and its 0.42 um spacing fit.
+
+k13 adds a scripted step to the ECO, after the trunk fixes of release 1.2
+(``guard_pads_at_tapers`` in ``compact/stages.tcl``): it widens the
+narrowed trunk pieces, reads the router's violations between a trunk net
+and a supply net, and puts a routing obstruction on each supply shape on
+Metal4 and Metal5 within 10 um of such a violation, 0.15 um wider than
+the shape (``TRUNK_PAD_GUARD``, ``TRUNK_PAD_WINDOW``). That closes the
+track next to a pad to any wire (0.09 um from the obstruction at the
+default width), while the track after it stays open to the rule (0.47 um
+from it). The router then routes those places again, the step widens and
+checks again, and removes the obstructions. The grid and every cell stay
+where they are.
+
+The ECO's log of k13::
+
+   guard: round 1, 2 router violations with the tapers widened, 2 between a trunk and a supply net
+   guard: clknet_leaf_17_core_clk beside VDD at 504.14, 861.53 um on Metal5, 14 supply shapes guarded
+   guard: clknet_0__00524_ beside VSS at 2413.04, 245.92 um on Metal5, 14 supply shapes guarded
+   guard: round 1 routed again, 0 router violations
+   guard: round 2, 0 router violations with the tapers widened, 0 between a trunk and a supply net
+   guard: 28 guards removed, 0 tapered trunk paths widened, 0 router violations
+
+Against k11's final DEF, the components are the same, and 28 of the
+33,764 nets have other wires, 26 trunk nets and two signal nets, which
+the step's router passes routed again in part. The trunk report
+passes (464 trunk nets, none failing, 38,166.4 um on Metal4 and 35,420.8
+um on Metal5, against 38,165.9 and 35,420.3 um). The final stage's timing
+is k11's: setup +0.215 ns, fast hold +0.082 ns, slow hold +0.274 ns, skew
+0.564 ns at the slow corner; sign-off's timing group read +0.263 ns of
+setup and +0.084 ns of fast hold, as for k11. The same settings in the
+release build folder gave the same final DEF (SHA-256 b34e9cee...), which
+run s13 signed off.
