@@ -133,6 +133,13 @@ if {[info exists ::env(HOLD_TRACE_IN_STAGE)]} {
     set ::hold_trace_dir [hold_trace_setting HOLD_TRACE_DIR]
     set ::env(HOLD_TRACE_ALL) 1
 
+    # The placement stage sources its extra script before the stage
+    # procedures are defined, and has no hold repair: it is left alone.
+    if {[info commands ::move_trunk_cells_off_grid] eq "" || [info commands ::report_corners] eq ""} {
+        puts "hold_trace: no points in this stage, whose procedures are not defined yet"
+        return
+    }
+
     rename ::repair_timing ::hold_trace_repair_timing
     proc ::repair_timing {args} {
         set result [uplevel 1 [list ::hold_trace_repair_timing {*}$args]]
