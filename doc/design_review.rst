@@ -540,8 +540,9 @@ lines but the trunk report, which now passes.
      - Run s11: hold at sign-off is +0.084 ns fast and +0.289 ns slow. On
        the saved stages the fast corner falls from the repair target of
        +0.100 ns to +0.050 ns at the ECO's extraction, a loss of 0.050 ns
-       against release 1.3's 0.045 ns. The points inside the stages were
-       not traced.
+       against release 1.3's 0.045 ns. The points inside the stages,
+       traced on the signed layout by ``make compact-hold-trace-stages``
+       (run s13), give the same loss.
    * - C6
      - medium
      - The watched paths left out the engine's and the memory test's read

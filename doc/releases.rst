@@ -681,8 +681,9 @@ project holds it to at most 26.5 mW over the whole workload and to the
 traffic and memory test windows within 1% of release 1.3's.
 
 ========================= ===================================================
-commit                    2f867a0 (layout settings), 3990017 (hand-off)
-tag                       v1.4
+commit                    2f867a0 (layout settings), 3990017 (hand-off),
+                          20b8c86 (release run s14)
+tag                       v1.4 (20b8c86)
 VERSION register          0x0110
 sign-off configuration    ``signoff/flim_engine-125mhz-compact.toml``
 build folder              ``build/flim_engine-125mhz-compact/``
@@ -705,28 +706,31 @@ and let the ECO route a trunk again with the grid's pads beside it
 guarded where the router narrowed it (*flim_engine specification*,
 section Release 1.4: compact outline).
 
-================================ ==================================================
-command                          what it does
-================================ ==================================================
-``make compact-final``           the layout, in ``build/flim_engine-125mhz-compact/``
-``make compact-signoff``         the sign-off run
-``make compact-power``           power and static drop over the sustained traffic
-                                 and over one memory test
-``make compact-checks``          the project checks and their self-tests
-``make compact-path-groups``     the worst slack of each path group, against
-                                 sign-off's
-``make compact-sram-inputs``     the SRAM input paths by source on a saved stage
-                                 (``compact-sram-inputs-signoff`` on the final
-                                 netlist with sign-off's parasitics)
-``make compact-drops``           the static drop by unit over the windows of
-                                 releases 1.3 and 1.4
-``make compact-strip-reports``   the strip and data-flow reports of run x1
-``make compact-handoff``         the hand-off views
-================================ ==================================================
+================================== ==================================================
+command                            what it does
+================================== ==================================================
+``make compact-final``             the layout, in ``build/flim_engine-125mhz-compact/``
+``make compact-signoff``           the sign-off run
+``make compact-power``             power and static drop over the sustained traffic
+                                   and over one memory test
+``make compact-checks``            the project checks and their self-tests
+``make compact-path-groups``       the worst slack of each path group, against
+                                   sign-off's
+``make compact-sram-inputs``       the SRAM input paths by source on a saved stage
+                                   (``compact-sram-inputs-signoff`` on the final
+                                   netlist with sign-off's parasitics)
+``make compact-drops``             the static drop by unit over the windows of
+                                   releases 1.3 and 1.4
+``make compact-strip-reports``     the strip and data-flow reports of run x1
+``make compact-hold-trace-stages`` the hold points inside the stages, on the
+                                   layout made again and held to the build's
+``make compact-handoff``           the hand-off views
+================================== ==================================================
 
 ``make ci`` runs release 1.4's flow through global placement, the early
 sign-off run on that placement and the equivalence proof of the placed
-netlist (``ci-compact``, 155 s in a CI run).
+netlist (``ci-compact``, 133 s in the CI run of run s14, all 9 steps in
+683 s).
 
 In run s13, on layout k13, ``signoff run --record`` gave SIGNOFF PASS
 with 29 checks passed and wrote release 1.4's 19 figures to the record
@@ -738,7 +742,10 @@ with 464 trunk nets and none failing. Run s11 had signed off layout k11, whose
 trunk report failed two of the 464 trunk nets with a short Metal5 piece
 at the default width beside a TopMetal1 strap's via column. Layout k13
 routes those places again in the ECO with the grid's pads guarded (run
-k13) and is otherwise k11's.
+k13) and is otherwise k11's. Run s14 rebuilt it from a clean clone of 20b8c86
+with the other four releases, to the same final DEF (b34e9cee...), and
+gave SIGNOFF PASS again with every project check passing and ``make
+signoff`` exiting 0.
 
 .. image:: layout_1_4.png
    :alt: routed layout of release 1.4 (run s13, layout k13), the compact outline, eight SRAMs along the north edge, keep-out at the southwest
@@ -905,9 +912,6 @@ stamp pins, and the reset tree check on release 1.2's chain.
 Open items
 ~~~~~~~~~~
 
-* The hold trace timed the saved stages in sessions of their own. The
-  stage reruns did not give the build's layout again, so the points inside
-  the stages are not traced (run s11).
 * Run b3 counts the added cells by cause but does not time them, so it does
   not say why design repair added 188 cells more than in release 1.3.
 * The size is 33,048 placed cells against the planned 32,000, 3.3% over.

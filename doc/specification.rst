@@ -1614,9 +1614,10 @@ Hold margin
 
 Release 1.4 keeps release 1.3's margins: 0.100 ns on the global routes
 (the traced 0.045 ns loss and a guard of 0.055 ns) and 0.020 ns in the
-ECO. Traced again on release 1.4's layout (run s11), the fast corner's
-worst hold falls from the repair target of +0.100 ns on the global routes
-to +0.050 ns at the ECO's extraction, a loss of 0.050 ns. The loss is
+ECO. Traced again on release 1.4's layout, on the saved stages (run s11)
+and inside them (run s13), the fast corner's worst hold falls from the
+repair target of +0.100 ns on the global routes to +0.050 ns at the ECO's
+extraction, a loss of 0.050 ns. The loss is
 largest at the westmost pair's SRAM address and write inputs: with the
 SRAM pins' lead buffer enlarged and the ECO at 0.020 ns, one of them
 signed off at +0.036 ns (run k7). Repairing hold to 0.100 ns everywhere in

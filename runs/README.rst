@@ -320,6 +320,16 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - 615,541 + 1,205,201 SRAM
      - 33,048 placed
+   * - s14
+     - 20b8c86 (clean clone, releases 1.0 to 1.4)
+     - ``make signoff``, 111.5 min, exit 0: the five layouts to the same final DEFs; 1.0, 1.1, 1.2, 1.4 PASS, 1.3 OPEN (cell area); peaks 12.1 to 13.5 GiB; every project check PASS
+     - as s10, +0.263 (1.4)
+     - 0.000
+     - as s10, +0.084 (1.4)
+     - none
+     - 0
+     - as s9 and s13
+     - as s9 and s13
 
 Records
 -------
@@ -387,3 +397,5 @@ Records
   each run's peak memory and wall time.
 * ``s13_release_1_4.rst``: release 1.4's layout k13 signed off with its
   record row and release bars, every project check and the hand-off.
+* ``s14_five_releases.rst``: releases 1.0 to 1.4 from a clean clone, every
+  check passing, with each run's peak memory and wall time.
