@@ -11,6 +11,11 @@ with fewer cells, and release 1.4 puts release 1.2's function in a smaller
 outline. Figures are at the aged slow corner unless a row names
 another corner, and the runs named here have their records in ``runs/``.
 
+Each release is named by a commit on ``main``: its table's ``check out``
+row gives the full commit to check out, and ``git checkout <commit>`` in a
+clone of ``main`` gives that release's sources. The repository holds no
+tags. A checkout of ``main`` itself builds all five releases.
+
 Release 1.0
 -----------
 
@@ -19,7 +24,7 @@ fifteen-year grade.
 
 ========================= ===================================================
 commit                    70c13d4
-tag                       v1.0
+check out                 70c13d44efcdbad1af8b5aff917e1c8bd8b0008c
 VERSION register          0x0100
 sign-off configuration    ``signoff/flim_engine.toml``
 build folder              ``build/flim_engine/``
@@ -181,7 +186,7 @@ meanwhile.
 
 ========================= ===================================================
 commit                    00aa9a4
-tag                       v1.1
+check out                 00aa9a411686769cb6d2b0b0eb8e7a9f79299d58
 VERSION register          0x0110
 sign-off configuration    ``signoff/flim_engine-mem_test.toml``
 build folder              ``build/flim_engine-mem_test/``
@@ -345,7 +350,7 @@ outline, pins, pin order, keep-out and feed points, closed with
 
 ========================= ===================================================
 commit                    2802327
-tag                       v1.2
+check out                 280232734adbb53ab4a5e6f3937332026a8439b0
 VERSION register          0x0110
 sign-off configuration    ``signoff/flim_engine-125mhz.toml``
 build folder              ``build/flim_engine-125mhz/``
@@ -518,7 +523,8 @@ the same grade. Its limits are release 1.2's with two goals added: at most
 
 ========================= ===================================================
 commit                    4898560
-tag                       none: the release is not signed off
+check out                 489856045278a8f4612630b6f66f7277e41e396c (the
+                          release is not signed off)
 VERSION register          0x0110
 sign-off configuration    ``signoff/flim_engine-125mhz-area.toml``
 build folder              ``build/flim_engine-125mhz-area/``
@@ -683,7 +689,7 @@ traffic and memory test windows within 1% of release 1.3's.
 ========================= ===================================================
 commit                    2f867a0 (layout settings), 3990017 (hand-off),
                           20b8c86 (release run s14)
-tag                       v1.4 (20b8c86)
+check out                 20b8c86cb11a56509c0e346c56b30ae8c692229b
 VERSION register          0x0110
 sign-off configuration    ``signoff/flim_engine-125mhz-compact.toml``
 build folder              ``build/flim_engine-125mhz-compact/``
