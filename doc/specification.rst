@@ -891,18 +891,20 @@ depth as      registered free    one grant   two grants
 16    7.28    7.23               3.08        5.29
 ===== ======= ================== =========== ==========
 
-These agree with the planned figures of 5.6, 6.7 and 7.3 at depths 4, 8
-and 16 (5.1, 6.5 and 7.2 with a registered free count, 3.1 for one grant and
+These agree with the planned figures of 5.6, 6.7 and 7.3 at depths 4, 8 and
+16 (5.1, 6.5 and 7.2 with a registered free count, 3.1 for one grant and
 5.3 for two). Conflict-free beats give 8.0 at every depth. The floor of 6.0
 is met from depth 5, with no margin there, so ``QUEUE_DEPTH`` is set
 between 7 and 16 to come nearest the planned cell count. Depths 4 to 6 are
-accepted only for size. The testbench prints
-``FIGURE sustained_updates_per_cycle``,
-``FIGURE conflict_free_updates_per_cycle`` and ``FIGURE frame_end_cycles``,
-which the limits of the specification hold to at least 6.0, at least 8.0 and at most
-8,399. The update rates count stamps accepted per core cycle from a frame's
+accepted only for size. The testbench prints ``FIGURE
+sustained_updates_per_cycle``, ``FIGURE conflict_free_updates_per_cycle``
+and ``FIGURE frame_end_cycles``, which the limits of the specification hold
+to at least 6.0, at least 8.0 and at most 8,399. The update rates count
+binned stamps, not every stamp accepted, per core cycle from a frame's
 opening beat to its end beat, with ``stamp_valid`` held high and every lane
-valid. The pass length counts core cycles from the end beat's transfer to
+valid. A stamp that binning discards (a code below OFFSET or a bin of 32 or
+more) reaches no bank and is no update; a stamp into a saturated bin
+counts. The pass length counts core cycles from the end beat's transfer to
 ``stamp_ready`` rising again, with ``link_out_ready`` high.
 
 The depth is set to 7, the smallest depth inside that range. With every
@@ -1026,14 +1028,15 @@ Release 1.1 build
 Release 1.1 and later.
 
 Release 1.1 adds the memory test as a functional ECO on the routed database
-of release 1.0. The frozen RTL, testbench and flow of release 1.0 stay as
-they are, and make still rebuilds release 1.0 from them. The change is a
-patch in ``eco/``, which make applies to copies of the RTL and the
-testbench. The patched RTL changes ``bank_pipeline`` (the two broadcast
-bits and ``clear_word``), ``reg_file`` (registers 0x09 to 0x0B, STATUS bit 5
-and VERSION) and ``flim_engine`` (the new unit, the select in front of the
-engine ports and the holds on the ingress and the engine), and adds
-``mem_test``.
+of release 1.0. The frozen RTL and flow of release 1.0 stay as they are,
+and make still rebuilds release 1.0 from them. Its testbench differs from
+the one frozen with it only in the sustained update figure, which counts
+binned stamps (section Throughput). The change is a patch in ``eco/``,
+which make applies to copies of the RTL and the testbench. The patched RTL
+changes ``bank_pipeline`` (the two broadcast bits and ``clear_word``),
+``reg_file`` (registers 0x09 to 0x0B, STATUS bit 5 and VERSION) and
+``flim_engine`` (the new unit, the select in front of the engine ports and
+the holds on the ingress and the engine), and adds ``mem_test``.
 
 The ECO synthesizes the patched RTL and copies into the routed database
 only the cones that differ: the new unit's cells and flops, the changed

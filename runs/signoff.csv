@@ -1,7 +1,7 @@
 name,figure,value
 flim_engine,bench_conflict_free_updates_per_cycle,8
 flim_engine,bench_frame_end_cycles,8257
-flim_engine,bench_sustained_updates_per_cycle,6.909
+flim_engine,bench_sustained_updates_per_cycle,6.529
 flim_engine,cell_area_um2,612648
 flim_engine,core_area_um2,3.55365e+06
 flim_engine,die_area_um2,3.64208e+06
@@ -20,7 +20,7 @@ flim_engine-125mhz,bench_frame_end_cycles,8255
 flim_engine-125mhz,bench_mem_test_from_ns,4540
 flim_engine-125mhz,bench_mem_test_ready_low_cycles,6153
 flim_engine-125mhz,bench_mem_test_to_ns,53716
-flim_engine-125mhz,bench_sustained_updates_per_cycle,6.871
+flim_engine-125mhz,bench_sustained_updates_per_cycle,6.502
 flim_engine-125mhz,cell_area_um2,628049
 flim_engine-125mhz,core_area_um2,3.55365e+06
 flim_engine-125mhz,die_area_um2,3.64208e+06
@@ -39,7 +39,7 @@ flim_engine-125mhz-area,bench_frame_end_cycles,8255
 flim_engine-125mhz-area,bench_mem_test_from_ns,4540
 flim_engine-125mhz-area,bench_mem_test_ready_low_cycles,6153
 flim_engine-125mhz-area,bench_mem_test_to_ns,53716
-flim_engine-125mhz-area,bench_sustained_updates_per_cycle,6.871
+flim_engine-125mhz-area,bench_sustained_updates_per_cycle,6.502
 flim_engine-125mhz-area,cell_area_um2,617228
 flim_engine-125mhz-area,core_area_um2,3.55365e+06
 flim_engine-125mhz-area,die_area_um2,3.64208e+06
@@ -58,7 +58,7 @@ flim_engine-125mhz-compact,bench_frame_end_cycles,8255
 flim_engine-125mhz-compact,bench_mem_test_from_ns,4540
 flim_engine-125mhz-compact,bench_mem_test_ready_low_cycles,6153
 flim_engine-125mhz-compact,bench_mem_test_to_ns,53716
-flim_engine-125mhz-compact,bench_sustained_updates_per_cycle,6.871
+flim_engine-125mhz-compact,bench_sustained_updates_per_cycle,6.502
 flim_engine-125mhz-compact,cell_area_um2,615541
 flim_engine-125mhz-compact,core_area_um2,3.14345e+06
 flim_engine-125mhz-compact,die_area_um2,3.22621e+06
@@ -77,7 +77,7 @@ flim_engine-mem_test,bench_frame_end_cycles,8257
 flim_engine-mem_test,bench_mem_test_from_ns,4882.8
 flim_engine-mem_test,bench_mem_test_ready_low_cycles,6153
 flim_engine-mem_test,bench_mem_test_to_ns,58337.1
-flim_engine-mem_test,bench_sustained_updates_per_cycle,6.909
+flim_engine-mem_test,bench_sustained_updates_per_cycle,6.529
 flim_engine-mem_test,cell_area_um2,630219
 flim_engine-mem_test,core_area_um2,3.55365e+06
 flim_engine-mem_test,die_area_um2,3.64208e+06

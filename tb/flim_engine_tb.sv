@@ -449,17 +449,20 @@ module flim_engine_tb;
         int          bin;
         pixel = beat.data[20 * lane + 12 +: 8];
         code  = beat.data[20 * lane +: 12];
-        m_frame_stamps++;
         if (!in_frame || code < m_shadow.offset) begin
           count_discard();
         end else begin
           bin = int'(code - m_shadow.offset) >> m_shadow.bin_shift;
           if (bin >= 32) begin
             count_discard();
-          end else if (m_hist[pixel][bin] == 16'hFFFF) begin
-            if (m_saturations < 255) m_saturations++;
           end else begin
-            m_hist[pixel][bin] = m_hist[pixel][bin] + 16'd1;
+            // Count updates only: a discarded stamp reaches no bank
+            m_frame_stamps++;
+            if (m_hist[pixel][bin] == 16'hFFFF) begin
+              if (m_saturations < 255) m_saturations++;
+            end else begin
+              m_hist[pixel][bin] = m_hist[pixel][bin] + 16'd1;
+            end
           end
         end
       end
