@@ -184,7 +184,7 @@ CI_MAKE     = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) FLOW_BUILD=$(CI_BUI
               SYNTH_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 
 ci-signoff:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(dir $(CI_BUILD))signoff
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(dir $(CI_BUILD))signoff
 
 ci-place:
 	$(CI_MAKE) place

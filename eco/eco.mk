@@ -181,9 +181,9 @@ eco-signoff: eco-final eco-frozen
 	$(MAKE) --no-print-directory eco-path-groups || status=1; \
 	exit $$status
 
-# The ECO's testbench runs, lock and mutants, as CI runs them
+# The ECO's testbench runs, lock, coverage and mutants, as CI runs them
 ci-eco-bench: eco-source
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants --out $(dir $(CI_BUILD))eco_signoff
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(dir $(CI_BUILD))eco_signoff
 
 # Hand-off views of release 1.1, with the pins held to release 1.0's LEF
 ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
