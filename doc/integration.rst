@@ -184,8 +184,9 @@ Resets
 asynchronously. Each is released through a synchronizer in its own domain
 and reaches the other domain through a second synchronizer. At power-up you
 must assert both together. Each reset, alone or with the other, must be
-asserted for at least 10 ``link_clk`` cycles (200 ns), which is also 23
-``core_clk`` cycles, with both clocks running. The *flim_engine
+asserted for at least 10 ``link_clk`` cycles (200 ns), which is 23
+``core_clk`` cycles at 115 MHz and 25 at 125 MHz, with both clocks
+running. The *flim_engine
 specification*, section Resets, derives this length and describes what
 each reset does alone.
 

@@ -94,7 +94,8 @@ type word            data
 The counters of the status word saturate at their largest value. They count
 from the previous status word, or from the core reset, up to the frame-end
 beat, so stamps discarded between frames are counted in the next status word.
-A response with the aborted or unmapped bit set carries data 0.
+A response with the aborted or unmapped bit set carries data 0. An aborted
+response has the unmapped bit clear.
 
 Status bit 3 belongs to the frame whose end beat also carried a start, so
 the next frame opens as soon as this pass ends. The frame number of a
@@ -309,9 +310,13 @@ COMMIT while a start is held       The copy is made when the held start opens it
                                    the end of the pass.
 read of a setting during a frame   Returns the written value, not the shadow value in use.
 read of STATUS or FRAME_COUNT      Returns the value in the core cycle in which the register
-                                   file takes the request.
-read header while a read is        Held off with ``link_cfg_ready`` low until the response
-outstanding                        has left on ``link_out``, then taken.
+                                   file takes the request. At the end of a pass FRAME_COUNT
+                                   increases one core cycle before STATUS bit 1 clears. Bit
+                                   1 clears, a held start opens its frame and
+                                   ``stamp_ready`` rises at one edge.
+header with opcode 01, malformed   Held off with ``link_cfg_ready`` low until the response
+or not, while a read is            has left on ``link_out``, then taken.
+outstanding
 other header while a read is       Taken after it has been offered for one cycle.
 outstanding
 any word while a request is in     Held off until the acknowledge returns.
@@ -332,8 +337,9 @@ case                               outcome
 configuration words                reset, within three ``link_clk`` cycles. A write that
                                    completes before that is lost. A read that completes
                                    before that is answered with an error response. A write
-                                   packet whose header was taken before the reset is dropped
-                                   up to its last word, so no transaction spans the reset.
+                                   packet whose header was taken before the link side sees
+                                   the reset is dropped up to its last word, so no
+                                   transaction spans the reset.
 ``core_rst_n`` against             ``link_out_valid`` falls at the first link edge after the
 ``link_out``                       link side sees the reset. A word offered at that edge
                                    transfers if ``link_out_ready`` is high, else it is lost.
@@ -358,7 +364,9 @@ first cycle after a reset ends     A word offered then is held off until ``link_
                                    rises, and a beat until ``stamp_ready`` rises. After
                                    ``link_rst_n`` rises, ``link_cfg_ready`` is low over the
                                    first four ``link_clk`` rising edges, and the first word
-                                   can transfer at the fifth.
+                                   can transfer at the fifth. After ``core_rst_n`` alone
+                                   rises, the first configuration word can transfer at the
+                                   third or fourth ``link_clk`` edge.
 both resets                        Every unit to its reset values.
 ================================== ==========================================================
 
@@ -381,10 +389,12 @@ frame-end beat                     frame's opening beat is still in the ingress.
 request while a frame is open, a   Refused at once (0x0008). ``stamp_ready`` is not
 start is held, a pass runs or the  affected.
 histogram clear runs
+request after the clear has ended, Taken. ``stamp_ready`` stays low until the test ends.
+before ``stamp_ready`` first rises
 request while a request is pending Ignored. No status bit changes and the test goes on. This
 or the test runs                   includes the last cycle of the test.
-request in the first cycle after   Taken like any other.
-the test ends
+request in the first cycle after   Taken like any other, and ``stamp_ready`` stays low
+the test ends                      without a break until the second test ends.
 MEM_TEST write with bit 0 = 0      No effect.
 register write during the test     Taken as usual. A setting or COMMIT takes effect as at
                                    any other time, at a frame start after a commit. A write

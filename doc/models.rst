@@ -107,9 +107,9 @@ all                     1.002    0.49     0.008             0
 
 T is within 1.01 of the exact value in 1/16 bin, and all but 0.008 of that
 is the floor of the quotient. No bin with counts gets a zero weight. Note
-that heavy pile-up (p above 1/4, N under about four times a bin's remaining
-count) costs up to 2.5% of lambda per bin at p = 3/4, which the table does
-not correct.
+that under heavy pile-up (p above 1/4, N under about four times a bin's
+remaining count) the table's weight of a bin is up to 2.5% high at
+p = 3/4.
 
 Memory test
 ~~~~~~~~~~~

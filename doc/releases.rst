@@ -158,9 +158,10 @@ crossings ``link_clk`` to ``core_clk``   96           +4.749
 Open items
 ~~~~~~~~~~
 
-* The log table under-corrects heavy pile-up (2.5% at p = 3/4, 18% near
-  p = 0.99). The specification's table section says that it is meant for
-  p up to about 0.9.
+* The log table's weight is 2.5% high at p = 3/4, up to 18% high near
+  p = 0.97, and 9% low at p = 0.99 and 53% low at p = 8191/8192. The
+  specification's table section says that it is meant for p up to about
+  0.9.
 * Four mutants survive sign-off's mutant run, whose testbench may watch
   only the ports. Two leave no trace at any port that the specification
   allows, and two hold an arbiter's pointer, which ``make crossbar-order``

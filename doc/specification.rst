@@ -359,11 +359,12 @@ The decoder launches a request to the register file through
 word until the acknowledge returns. Only one read is outstanding, from its
 header's transfer until a register response word leaves on ``link_out``.
 Every accepted read produces exactly one response word. While a read is
-outstanding, a read header is held off (``link_cfg_ready`` low) until the
-response has left, and any other header is taken only after it has been
-offered for one cycle. ``link_cfg_ready`` is registered and is decided from
-the word on offer, so the host must hold ``link_cfg_valid``, ``link_cfg_last``
-and ``link_cfg_data`` unchanged until the word transfers.
+outstanding, a header with opcode 01, malformed or not, is held off
+(``link_cfg_ready`` low) until the response has left, and any other header
+is taken only after it has been offered for one cycle. ``link_cfg_ready``
+is registered and is decided from the word on offer, so the host must hold
+``link_cfg_valid``, ``link_cfg_last`` and ``link_cfg_data`` unchanged until
+the word transfers.
 
 Shadowed settings
 ~~~~~~~~~~~~~~~~~
@@ -461,10 +462,10 @@ total                                          5 l + 3 c       3 l + 5 c
 ============================================== =============== ===============
 
 Each reset, alone or together with the other, must be asserted for at
-least 10 ``link_clk`` cycles (200 ns), which is also 23 ``core_clk``
-cycles. This covers both totals with margin. Both clocks must run during a
-reset. The pipelines inside each domain are cleared by the asynchronous
-reset itself and need no clock cycles.
+least 10 ``link_clk`` cycles (200 ns), which is 23 ``core_clk`` cycles
+at 115 MHz and 25 at 125 MHz. This covers both totals with margin. Both
+clocks must run during a reset. The pipelines inside each domain are
+cleared by the asynchronous reset itself and need no clock cycles.
 
 Test and scan
 -------------
@@ -894,18 +895,18 @@ depth as      registered free    one grant   two grants
 These agree with the planned figures of 5.6, 6.7 and 7.3 at depths 4, 8 and
 16 (5.1, 6.5 and 7.2 with a registered free count, 3.1 for one grant and
 5.3 for two). Conflict-free beats give 8.0 at every depth. The floor of 6.0
-is met from depth 5, with no margin there, so ``QUEUE_DEPTH`` is set
-between 7 and 16 to come nearest the planned cell count. Depths 4 to 6 are
-accepted only for size. The testbench prints ``FIGURE
-sustained_updates_per_cycle``, ``FIGURE conflict_free_updates_per_cycle``
-and ``FIGURE frame_end_cycles``, which the limits of the specification hold
-to at least 6.0, at least 8.0 and at most 8,399. The update rates count
-binned stamps, not every stamp accepted, per core cycle from a frame's
-opening beat to its end beat, with ``stamp_valid`` held high and every lane
-valid. A stamp that binning discards (a code below OFFSET or a bin of 32 or
-more) reaches no bank and is no update; a stamp into a saturated bin
-counts. The pass length counts core cycles from the end beat's transfer to
-``stamp_ready`` rising again, with ``link_out_ready`` high.
+is met from depth 6 (5.996 at depth 5), so ``QUEUE_DEPTH`` is set between 7
+and 16 to come nearest the planned cell count. Depths 4 to 6 are accepted
+only for size. The testbench prints ``FIGURE sustained_updates_per_cycle``,
+``FIGURE conflict_free_updates_per_cycle`` and ``FIGURE frame_end_cycles``,
+which the limits of the specification hold to at least 6.0, at least 8.0
+and at most 8,399. The update rates count binned stamps, not every stamp
+accepted, per core cycle from a frame's opening beat to its end beat, with
+``stamp_valid`` held high and every lane valid. A stamp that binning
+discards (a code below OFFSET or a bin of 32 or more) reaches no bank and
+is no update; a stamp into a saturated bin counts. The pass length counts
+core cycles from the end beat's transfer to ``stamp_ready`` rising again,
+with ``link_out_ready`` high.
 
 The depth is set to 7, the smallest depth inside that range. With every
 enabled register group gated, synthesis gives 27,235 cells at depth 7,
