@@ -14,7 +14,11 @@ another corner, and the runs named here have their records in ``runs/``.
 Each release is named by a commit on ``main``: its table's ``check out``
 row gives the full commit to check out, and ``git checkout <commit>`` in a
 clone of ``main`` gives that release's sources. The repository holds no
-tags. A checkout of ``main`` itself builds all five releases.
+tags. A checkout of ``main`` itself builds all five releases. The sustained
+update rows come from run s15, which ran sign-off again on all five
+releases at commit a1ad496 with a testbench that counts only binned stamps;
+the testbench at each release's own commit counts every stamp accepted and
+prints 6.909 at 115 MHz and 6.871 at 125 MHz.
 
 Release 1.0
 -----------
@@ -117,9 +121,9 @@ Results
        last buffer level, report clean
      - 628 trunk nets (every clock net that loads a buffer, inverter or
        clock gate), none failing; 42,824 um on Metal4, 35,792 um on Metal5
-   * - sustained updates a cycle
+   * - sustained updates a cycle, queue depth 7
      - at least 6.0
-     - 6.909
+     - 6.529
    * - conflict-free updates a cycle
      - 8.0
      - 8.000
@@ -290,14 +294,15 @@ Results
      - 0 results, LVS matches
 
 Throughput, the frame-end pass and the port budgets are those of release
-1.0, since the testbench's figures are unchanged (6.909 and 8.000 updates a
-cycle, a pass of 8,257 cycles). ``runs/e1_memory_test_eco.rst`` records
-the first ECO sign-off run and its fixes, ``runs/e2_memory_test_signoff.rst``
-the run that passed and the ECO's size against the plan, and
-``runs/s5_release_1_1.rst`` the release run from a clean clone. The
-integration notes say how the chip runs the test, which status to poll, how
-long it takes and what it does not cover. ``make eco-handoff`` builds the
-hand-off views of release 1.1 in ``build/flim_engine-mem_test/handoff/``.
+1.0, since the ECO's patched testbench gives release 1.0's figures (6.529
+and 8.000 updates a cycle, a pass of 8,257 cycles, run s15).
+``runs/e1_memory_test_eco.rst`` records the first ECO sign-off run and its
+fixes, ``runs/e2_memory_test_signoff.rst`` the run that passed and the
+ECO's size against the plan, and ``runs/s5_release_1_1.rst`` the release
+run from a clean clone. The integration notes say how the chip runs the
+test, which status to poll, how long it takes and what it does not cover.
+``make eco-handoff`` builds the hand-off views of release 1.1 in
+``build/flim_engine-mem_test/handoff/``.
 
 Power over the sustained traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,10 +476,10 @@ Results
      - shrink with the lead
      - 287 delay cells, 61 hold buffers
      - 233 delay cells, 82 hold buffers
-   * - throughput, pass, memory test
+   * - throughput at queue depth 7, pass, memory test
      - at least 6.0 and 8.0 a cycle, under 8,400 cycles
-     - 6.909, 8.000, 8,257; 53.5 us
-     - 6.871, 8.000, 8,255; 49.2 us
+     - 6.529, 8.000, 8,257; 53.5 us
+     - 6.502, 8.000, 8,255; 49.2 us
    * - DRC and LVS
      - kit decks, no waiver
      - 0 results, LVS matches
@@ -633,10 +638,10 @@ Results
      - stated
      - 233 delay cells, 82 hold buffers
      - 213 delay cells, 102 hold buffers
-   * - throughput, pass, memory test
+   * - throughput at queue depth 7, pass, memory test
      - at least 6.0 and 8.0 a cycle, under 8,400 cycles
-     - 6.871, 8.000, 8,255; 49.2 us
-     - 6.871, 8.000, 8,255; 49.2 us
+     - 6.502, 8.000, 8,255; 49.2 us
+     - 6.502, 8.000, 8,255; 49.2 us
    * - DRC and LVS
      - kit decks, no waiver
      - 0 results, LVS matches
@@ -697,8 +702,9 @@ build folder              ``build/flim_engine-125mhz-compact/``
 runs                      k1 to k11 (layouts), k12 and k13 (the trunk
                           report), x1 (the strip and the westmost queues),
                           b3 (cells added), s11 (first sign-off), s13
-                          (sign-off and release bars of layout k13), s12
-                          and s14 (all five releases from a clean clone)
+                          (sign-off and release bars of layout k13), s12,
+                          s14 and s15 (all five releases from a clean
+                          clone)
 ========================= ===================================================
 
 ``make compact-final`` lays out release 1.3's synthesized netlist (27,552
@@ -736,8 +742,8 @@ command                            what it does
 
 ``make ci`` runs release 1.4's flow through global placement, the early
 sign-off run on that placement and the equivalence proof of the placed
-netlist (``ci-compact``, 133 s in the CI run of run s14, all 9 steps in
-683 s).
+netlist (``ci-compact``, 152 s in the CI run of run s15, all 9 steps in
+688 s).
 
 In run s13, on layout k13, ``signoff run --record`` gave SIGNOFF PASS
 with 29 checks passed and wrote release 1.4's 19 figures to the record
@@ -749,10 +755,10 @@ with 464 trunk nets and none failing. Run s11 had signed off layout k11, whose
 trunk report failed two of the 464 trunk nets with a short Metal5 piece
 at the default width beside a TopMetal1 strap's via column. Layout k13
 routes those places again in the ECO with the grid's pads guarded (run
-k13) and is otherwise k11's. Run s14 rebuilt it from a clean clone of 20b8c86
-with the other four releases, to the same final DEF (b34e9cee...), and
-gave SIGNOFF PASS again with every project check passing and ``make
-signoff`` exiting 0.
+k13) and is otherwise k11's. Runs s14 and s15 rebuilt it from clean
+clones of 20b8c86 and a1ad496 with the other four releases, to the same
+final DEF (b34e9cee...), and gave SIGNOFF PASS again with every project
+check passing and ``make signoff`` exiting 0.
 
 .. image:: layout_1_4.png
    :alt: routed layout of release 1.4 (run s13, layout k13), the compact outline, eight SRAMs along the north edge, keep-out at the southwest
@@ -881,11 +887,11 @@ Results
      - 461 VDD, 390 VSS (release 1.0's file)
      - 461 VDD, 390 VSS (release 1.0's file)
      - 360 VDD, 366 VSS (release 1.4's file)
-   * - throughput, pass, memory test
+   * - throughput at queue depth 7, pass, memory test
      - at least 6.0 and 8.0 a cycle, under 8,400 cycles
-     - 6.871, 8.000, 8,255; 49.2 us
-     - 6.871, 8.000, 8,255; 49.2 us
-     - 6.871, 8.000, 8,255; 49.2 us
+     - 6.502, 8.000, 8,255; 49.2 us
+     - 6.502, 8.000, 8,255; 49.2 us
+     - 6.502, 8.000, 8,255; 49.2 us
    * - DRC and LVS
      - kit decks, no waiver
      - 0 results, LVS matches

@@ -73,9 +73,10 @@ below the pointer. The pointer update now marks the last lane granted and
 those below it, and the check passes in all eleven runs. On the RTL before
 the fix it failed in eight of them.
 
-Figures of the workload and conflict-free runs (sign-off run s4): 6.909
-sustained and 8.000 conflict-free updates a cycle, and a pass of 8,257
-cycles.
+Figures of the workload and conflict-free runs (sign-off run s15), at the
+built queue depth of 7: 6.529 sustained and 8.000 conflict-free updates a
+cycle, and a pass of 8,257 cycles. The sustained figure counts binned
+stamps only, so a stamp that binning discards adds nothing to it.
 
 Memory test (release 1.1)
 -------------------------
@@ -169,8 +170,12 @@ again (equiv and rtl).
 Coverage and mutants
 --------------------
 
-All runs together reach 100% of the RTL's lines and 99.8% of its branches.
-The one branch not reached is the ``test_mode`` arm of ``reset_sync``, which
+All runs together reach 100% of the RTL's lines and 99.8% of its branches:
+1,012 of 1,012 lines and 486 of 487 branches in release 1.0, and 1,123 of
+1,123 lines and 524 of 525 branches in the ECO's patched copy (the CI run
+of run s15). CI runs sign-off's coverage check on both, so a landing that
+drops a testbench run or adds RTL that no run reaches fails CI. The one
+branch not reached is the ``test_mode`` arm of ``reset_sync``, which
 the functional testbench never selects. Scan shift is tested by the scan
 flush instead.
 

@@ -330,6 +330,16 @@ says otherwise. Figures before clock tree synthesis use ideal clocks.
      - 0
      - as s9 and s13
      - as s9 and s13
+   * - s15
+     - a1ad496 (clean clone, releases 1.0 to 1.4, sustained figure counting binned stamps)
+     - ``make signoff``, 98.6 min, exit 0: the five layouts to run s14's final DEFs; 1.0, 1.1, 1.2, 1.4 PASS, 1.3 OPEN (cell area); sustained 6.529 (1.0, 1.1) and 6.502 (1.2 to 1.4); peaks 12.5 to 14.1 GiB; every project check PASS
+     - as s14
+     - 0.000
+     - as s14
+     - none
+     - 0
+     - as s14
+     - as s14
 
 Records
 -------
@@ -399,3 +409,6 @@ Records
   record row and release bars, every project check and the hand-off.
 * ``s14_five_releases.rst``: releases 1.0 to 1.4 from a clean clone, every
   check passing, with each run's peak memory and wall time.
+* ``s15_binned_updates.rst``: releases 1.0 to 1.4 signed off again from a
+  clean clone with the sustained figure counting binned stamps, and CI
+  with the coverage check.
