@@ -231,198 +231,241 @@ Where requests meet
 Stamps
 ~~~~~~
 
-================================== ==========================================================
-case                               outcome
-================================== ==========================================================
-two or more stamps for the same    All are counted. They go into the bank's queue in the
-bin in one beat                    arbiter's round-robin order and update the bin in
-                                   consecutive cycles through forwarding. The order is free.
-stamps for the same bin in         All are counted, whatever the spacing, through the
-consecutive cycles or beats        forwarding from ``wr_q``, ``hist1`` and ``hist2``.
-the two bins of one word, in one   Both are counted. Whole words are forwarded on the word
-beat or any number of cycles       address, so neither half is lost, three cycles apart
-apart                              included, where the SRAM read meets the earlier write.
-a bin at 0xFFFF, or reaching it    The count stays at 0xFFFF, and each stamp beyond it adds
-with several stamps                one count saturation. Which of the stamps is lost is free.
-stamps against the frame-end pass  None meet. ``stamp_ready`` is low from the cycle after the
-                                   frame-end beat until the cycle after the pass ends, and the
-                                   pass starts only when every stamp of the frame, the end
-                                   beat's included, is in its bin.
-engine reads and clears against    None meet. Stamps are not taken during a pass, and the
-stamp updates or the reset clear   reset clear ends before ``stamp_ready`` first rises.
-================================== ==========================================================
++-----------------------------------+-------------------------------------------------------------+
+| case                              | outcome                                                     |
++===================================+=============================================================+
+| two or more stamps for the same   | All are counted. They go into the bank's queue in the       |
+| bin in one beat                   | arbiter's round-robin order and update the bin in           |
+|                                   | consecutive cycles through forwarding. The order is free.   |
++-----------------------------------+-------------------------------------------------------------+
+| stamps for the same bin in        | All are counted, whatever the spacing, through the          |
+| consecutive cycles or beats       | forwarding from ``wr_q``, ``hist1`` and ``hist2``.          |
++-----------------------------------+-------------------------------------------------------------+
+| the two bins of one word, in one  | Both are counted. Whole words are forwarded on the word     |
+| beat or any number of cycles      | address, so neither half is lost, three cycles apart        |
+| apart                             | included, where the SRAM read meets the earlier write.      |
++-----------------------------------+-------------------------------------------------------------+
+| a bin at 0xFFFF, or reaching it   | The count stays at 0xFFFF, and each stamp beyond it adds    |
+| with several stamps               | one count saturation. Which of the stamps is lost is free.  |
++-----------------------------------+-------------------------------------------------------------+
+| stamps against the frame-end pass | None meet. ``stamp_ready`` is low from the cycle after the  |
+|                                   | frame-end beat until the cycle after the pass ends, and the |
+|                                   | pass starts only when every stamp of the frame, the end     |
+|                                   | beat's included, is in its bin.                             |
++-----------------------------------+-------------------------------------------------------------+
+| engine reads and clears against   | None meet. Stamps are not taken during a pass, and the      |
+| stamp updates or the reset clear  | reset clear ends before ``stamp_ready`` first rises.        |
++-----------------------------------+-------------------------------------------------------------+
 
 Frame markers
 ~~~~~~~~~~~~~
 
-================================== ==========================================================
-case                               outcome
-================================== ==========================================================
-both markers in one beat, frame    The frame ends with the beat's stamps. The start is held
-open                               (STATUS bit 4, status word bit 3 of the ending frame) and
-                                   opens the next frame in the cycle in which the pass ends.
-                                   No marker error.
-both markers in one beat, no frame The end is a marker error. The start opens a frame at once
-open                               and the beat's stamps belong to it.
-start alone inside a frame         Marker error. The marker is dropped, the stamps are
-                                   counted in the open frame, and the shadow settings are not
-                                   copied.
-end outside a frame                Marker error. No pass runs, and the beat's stamps are
-                                   discarded and counted.
-marker error in a beat with stamps The stamps belong to the frame that is open once the
-                                   beat's markers are applied, or are discarded if none is.
-                                   The error is counted once, in the status word of the frame
-                                   that is open or opens next.
-stamps outside a frame             Discarded and counted in the next status word.
-================================== ==========================================================
++------------------------------------+------------------------------------------------------------+
+| case                               | outcome                                                    |
++====================================+============================================================+
+| both markers in one beat, frame    | The frame ends with the beat's stamps. The start is held   |
+| open                               | (STATUS bit 4, status word bit 3 of the ending frame) and  |
+|                                    | opens the next frame in the cycle in which the pass ends.  |
+|                                    | No marker error.                                           |
++------------------------------------+------------------------------------------------------------+
+| both markers in one beat, no frame | The end is a marker error. The start opens a frame at once |
+| open                               | and the beat's stamps belong to it.                        |
++------------------------------------+------------------------------------------------------------+
+| start alone inside a frame         | Marker error. The marker is dropped, the stamps are        |
+|                                    | counted in the open frame, and the shadow settings are not |
+|                                    | copied.                                                    |
++------------------------------------+------------------------------------------------------------+
+| end outside a frame                | Marker error. No pass runs, and the beat's stamps are      |
+|                                    | discarded and counted.                                     |
++------------------------------------+------------------------------------------------------------+
+| marker error in a beat with stamps | The stamps belong to the frame that is open once the       |
+|                                    | beat's markers are applied, or are discarded if none is.   |
+|                                    | The error is counted once, in the status word of the frame |
+|                                    | that is open or opens next.                                |
++------------------------------------+------------------------------------------------------------+
+| stamps outside a frame             | Discarded and counted in the next status word.             |
++------------------------------------+------------------------------------------------------------+
 
 Output path
 ~~~~~~~~~~~
 
-================================== ==========================================================
-case                               outcome
-================================== ==========================================================
-``link_out_ready`` low             The block holds the word. The FIFO fills (16 words), then
-                                   the engine's output queue (4 words), and the engine stops
-                                   at the next pixel boundary. Nothing is lost or reordered,
-                                   and the pass lasts longer by the stall. A register
-                                   response waits in the register file.
-FIFO full                          Same as above. The engine never stops inside a pixel.
-register response and engine word  The response goes first and the engine word follows in a
-at the FIFO in one cycle           later cycle. A frame's own words keep their order.
-================================== ==========================================================
++-----------------------------------+-----------------------------------------------------------+
+| case                              | outcome                                                   |
++===================================+===========================================================+
+| ``link_out_ready`` low            | The block holds the word. The FIFO fills (16 words), then |
+|                                   | the engine's output queue (4 words), and the engine stops |
+|                                   | at the next pixel boundary. Nothing is lost or reordered, |
+|                                   | and the pass lasts longer by the stall. A register        |
+|                                   | response waits in the register file.                      |
++-----------------------------------+-----------------------------------------------------------+
+| FIFO full                         | Same as above. The engine never stops inside a pixel.     |
++-----------------------------------+-----------------------------------------------------------+
+| register response and engine word | The response goes first and the engine word follows in a  |
+| at the FIFO in one cycle          | later cycle. A frame's own words keep their order.        |
++-----------------------------------+-----------------------------------------------------------+
 
 Register access
 ~~~~~~~~~~~~~~~
 
-================================== ==========================================================
-case                               outcome
-================================== ==========================================================
-setting written during a frame     Stored in the register file only. It is copied into the
-                                   shadow settings at the first frame start after a COMMIT
-                                   write, together with the other settings.
-setting written in the cycle of a  Not in the copy made at that start. It needs a later
-frame start                        COMMIT and start.
-COMMIT write in the cycle of a     The pending flag stays set. The frame that starts takes
-frame start                        the settings only if a commit was already pending before
-                                   that cycle, and the next start copies them again.
-COMMIT while a start is held       The copy is made when the held start opens its frame at
-                                   the end of the pass.
-read of a setting during a frame   Returns the written value, not the shadow value in use.
-read of STATUS or FRAME_COUNT      Returns the value in the core cycle in which the register
-                                   file takes the request. At the end of a pass FRAME_COUNT
-                                   increases one core cycle before STATUS bit 1 clears. Bit
-                                   1 clears, a held start opens its frame and
-                                   ``stamp_ready`` rises at one edge.
-header with opcode 01, malformed   Held off with ``link_cfg_ready`` low until the response
-or not, while a read is            has left on ``link_out``, then taken.
-outstanding
-other header while a read is       Taken after it has been offered for one cycle.
-outstanding
-any word while a request is in     Held off until the acknowledge returns.
-the handshake
-================================== ==========================================================
++-----------------------------------+-----------------------------------------------------------+
+| case                              | outcome                                                   |
++===================================+===========================================================+
+| setting written during a frame    | Stored in the register file only. It is copied into the   |
+|                                   | shadow settings at the first frame start after a COMMIT   |
+|                                   | write, together with the other settings.                  |
++-----------------------------------+-----------------------------------------------------------+
+| setting written in the cycle of a | Not in the copy made at that start. It needs a later      |
+| frame start                       | COMMIT and start.                                         |
++-----------------------------------+-----------------------------------------------------------+
+| COMMIT write in the cycle of a    | The pending flag stays set. The frame that starts takes   |
+| frame start                       | the settings only if a commit was already pending before  |
+|                                   | that cycle, and the next start copies them again.         |
++-----------------------------------+-----------------------------------------------------------+
+| COMMIT while a start is held      | The copy is made when the held start opens its frame at   |
+|                                   | the end of the pass.                                      |
++-----------------------------------+-----------------------------------------------------------+
+| read of a setting during a frame  | Returns the written value, not the shadow value in use.   |
++-----------------------------------+-----------------------------------------------------------+
+| read of STATUS or FRAME_COUNT     | Returns the value in the core cycle in which the register |
+|                                   | file takes the request. At the end of a pass FRAME_COUNT  |
+|                                   | increases one core cycle before STATUS bit 1 clears. Bit  |
+|                                   | 1 clears, a held start opens its frame and                |
+|                                   | ``stamp_ready`` rises at one edge.                        |
++-----------------------------------+-----------------------------------------------------------+
+| header with opcode 01, malformed  | Held off with ``link_cfg_ready`` low until the response   |
+| or not, while a read is           | has left on ``link_out``, then taken.                     |
+| outstanding                       |                                                           |
++-----------------------------------+-----------------------------------------------------------+
+| other header while a read is      | Taken after it has been offered for one cycle.            |
+| outstanding                       |                                                           |
++-----------------------------------+-----------------------------------------------------------+
+| any word while a request is in    | Held off until the acknowledge returns.                   |
+| the handshake                     |                                                           |
++-----------------------------------+-----------------------------------------------------------+
 
 Resets
 ~~~~~~
 
-================================== ==========================================================
-case                               outcome
-================================== ==========================================================
-``core_rst_n`` against stamp beats ``stamp_ready`` is low from the assertion until the
-                                   histogram clear after the release has ended. The open
-                                   frame, a running pass and every count are lost. A word of
-                                   the lost frame that is still in the FIFO is flushed.
-``core_rst_n`` against             ``link_cfg_ready`` falls when the link side sees the
-configuration words                reset, within three ``link_clk`` cycles. A write that
-                                   completes before that is lost. A read that completes
-                                   before that is answered with an error response. A write
-                                   packet whose header was taken before the link side sees
-                                   the reset is dropped up to its last word, so no
-                                   transaction spans the reset.
-``core_rst_n`` against             ``link_out_valid`` falls at the first link edge after the
-``link_out``                       link side sees the reset. A word offered at that edge
-                                   transfers if ``link_out_ready`` is high, else it is lost.
-                                   If a read is outstanding and its response has not left,
-                                   the decoder then offers one error response (type 3, its
-                                   address, aborted bit set, data 0) after one cycle with
-                                   ``link_out_valid`` low. Any type 3 word that leaves ends
-                                   the outstanding read, so the read gets exactly one
-                                   response.
-``link_rst_n`` against stamp beats No effect. The core keeps counting.
-``link_rst_n`` against a frame     If the core sees the reset at the pass start or at any
-pass                               time during the pass, the rest of that frame's words,
-                                   status word included, are dropped. Its counts and flags are
-                                   lost. The pass runs to its end and the frame count
-                                   increases, so the next header shows the gap.
-``link_rst_n`` against             ``link_cfg_ready`` and ``link_out_valid`` are low at once.
-configuration and ``link_out``     An outstanding read gets no response. A write whose
-                                   request had reached the handshake may or may not take
-                                   effect. Words in the FIFO, and register responses made
-                                   while the core sees the reset, are dropped.
-first cycle after a reset ends     A word offered then is held off until ``link_cfg_ready``
-                                   rises, and a beat until ``stamp_ready`` rises. After
-                                   ``link_rst_n`` rises, ``link_cfg_ready`` is low over the
-                                   first four ``link_clk`` rising edges, and the first word
-                                   can transfer at the fifth. After ``core_rst_n`` alone
-                                   rises, the first configuration word can transfer at the
-                                   third or fourth ``link_clk`` edge.
-both resets                        Every unit to its reset values.
-================================== ==========================================================
++------------------------------------+-------------------------------------------------------------+
+| case                               | outcome                                                     |
++====================================+=============================================================+
+| ``core_rst_n`` against stamp beats | ``stamp_ready`` is low from the assertion until the         |
+|                                    | histogram clear after the release has ended. The open       |
+|                                    | frame, a running pass and every count are lost. A word of   |
+|                                    | the lost frame that is still in the FIFO is flushed.        |
++------------------------------------+-------------------------------------------------------------+
+| ``core_rst_n`` against             | ``link_cfg_ready`` falls when the link side sees the        |
+| configuration words                | reset, within three ``link_clk`` cycles. A write that       |
+|                                    | completes before that is lost. A read that completes        |
+|                                    | before that is answered with an error response. A write     |
+|                                    | packet whose header was taken before the link side sees     |
+|                                    | the reset is dropped up to its last word, so no             |
+|                                    | transaction spans the reset.                                |
++------------------------------------+-------------------------------------------------------------+
+| ``core_rst_n`` against             | ``link_out_valid`` falls at the first link edge after the   |
+| ``link_out``                       | link side sees the reset. A word offered at that edge       |
+|                                    | transfers if ``link_out_ready`` is high, else it is lost.   |
+|                                    | If a read is outstanding and its response has not left,     |
+|                                    | the decoder then offers one error response (type 3, its     |
+|                                    | address, aborted bit set, data 0) after one cycle with      |
+|                                    | ``link_out_valid`` low. Any type 3 word that leaves ends    |
+|                                    | the outstanding read, so the read gets exactly one          |
+|                                    | response.                                                   |
++------------------------------------+-------------------------------------------------------------+
+| ``link_rst_n`` against stamp beats | No effect. The core keeps counting.                         |
++------------------------------------+-------------------------------------------------------------+
+| ``link_rst_n`` against a frame     | If the core sees the reset at the pass start or at any      |
+| pass                               | time during the pass, the rest of that frame's words,       |
+|                                    | status word included, are dropped. Its counts and flags are |
+|                                    | lost. The pass runs to its end and the frame count          |
+|                                    | increases, so the next header shows the gap.                |
++------------------------------------+-------------------------------------------------------------+
+| ``link_rst_n`` against             | ``link_cfg_ready`` and ``link_out_valid`` are low at once.  |
+| configuration and ``link_out``     | An outstanding read gets no response. A write whose         |
+|                                    | request had reached the handshake may or may not take       |
+|                                    | effect. Words in the FIFO, and register responses made      |
+|                                    | while the core sees the reset, are dropped.                 |
++------------------------------------+-------------------------------------------------------------+
+| first cycle after a reset ends     | A word offered then is held off until ``link_cfg_ready``    |
+|                                    | rises, and a beat until ``stamp_ready`` rises. After        |
+|                                    | ``link_rst_n`` rises, ``link_cfg_ready`` is low over the    |
+|                                    | first four ``link_clk`` rising edges, and the first word    |
+|                                    | can transfer at the fifth. After ``core_rst_n`` alone       |
+|                                    | rises, the first configuration word can transfer at the     |
+|                                    | third or fourth ``link_clk`` edge.                          |
++------------------------------------+-------------------------------------------------------------+
+| both resets                        | Every unit to its reset values.                             |
++------------------------------------+-------------------------------------------------------------+
 
 Memory test requests
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 and later.
 
-================================== ==========================================================
-case                               outcome
-================================== ==========================================================
-request in the same cycle as a     The request is pending and the beat enters. After the
-frame-start beat, no frame open    drain the frame is open, so the request is refused
-                                   (MEM_TEST_STATUS 0x0008), no test runs, and
-                                   ``stamp_ready`` rises at the edge after the refusal. The
-                                   frame keeps the beat and its stamps.
-request in the same cycle as a     Refused (0x0008), at once, or after the drain if the
-frame-end beat                     frame's opening beat is still in the ingress. The frame
-                                   ends with the beat and its pass runs as usual.
-request while a frame is open, a   Refused at once (0x0008). ``stamp_ready`` is not
-start is held, a pass runs or the  affected.
-histogram clear runs
-request after the clear has ended, Taken. ``stamp_ready`` stays low until the test ends.
-before ``stamp_ready`` first rises
-request while a request is pending Ignored. No status bit changes and the test goes on. This
-or the test runs                   includes the last cycle of the test.
-request in the first cycle after   Taken like any other, and ``stamp_ready`` stays low
-the test ends                      without a break until the second test ends.
-MEM_TEST write with bit 0 = 0      No effect.
-register write during the test     Taken as usual. A setting or COMMIT takes effect as at
-                                   any other time, at a frame start after a commit. A write
-                                   to MEM_TEST_STATUS or MEM_TEST_FAIL has no effect.
-register read during the test      Taken as usual. MEM_TEST_STATUS reads 0x0001 and STATUS
-                                   has bit 5 set.
-refused request after a passing    MEM_TEST_STATUS goes from 0x0002 to 0x0008 and
-test                               MEM_TEST_FAIL reads 0x0000, so a refusal never reads as
-                                   a pass.
-taken request after a refusal      Bit 3 clears at the request. MEM_TEST_STATUS reads
-                                   0x0000 while the request is pending, 0x0001 while the
-                                   test runs, then its result.
-stamp beats against the test       None meet. Only a beat at the edge of the request's cycle
-                                   enters, and it drains before the test starts.
-frame-end pass against the test    None meet. A frame end not yet passed refuses the
-                                   request, and no pass starts while the test runs.
-``core_rst_n`` while a request is  The request or test is abandoned. MEM_TEST_STATUS and
-pending or the test runs           MEM_TEST_FAIL read 0x0000, and the histogram clear
-                                   follows the release as after any core reset.
-``link_rst_n`` while the test runs The test runs on and its status stays. An outstanding
-                                   read gets no response, as at any time, so you read the
-                                   status again once the link is back.
-``test_mode`` high during a test   The SRAM ports are off, and every bank fails
-                                   (MEM_TEST_STATUS 0xFF06).
-histogram contents after a test    Every word is zero after a passing test. After a failing
-                                   test they are undefined until the next core reset. A
-                                   refused request leaves them as they were.
-================================== ==========================================================
++------------------------------------+-----------------------------------------------------------+
+| case                               | outcome                                                   |
++====================================+===========================================================+
+| request in the same cycle as a     | The request is pending and the beat enters. After the     |
+| frame-start beat, no frame open    | drain the frame is open, so the request is refused        |
+|                                    | (MEM_TEST_STATUS 0x0008), no test runs, and               |
+|                                    | ``stamp_ready`` rises at the edge after the refusal. The  |
+|                                    | frame keeps the beat and its stamps.                      |
++------------------------------------+-----------------------------------------------------------+
+| request in the same cycle as a     | Refused (0x0008), at once, or after the drain if the      |
+| frame-end beat                     | frame's opening beat is still in the ingress. The frame   |
+|                                    | ends with the beat and its pass runs as usual.            |
++------------------------------------+-----------------------------------------------------------+
+| request while a frame is open, a   | Refused at once (0x0008). ``stamp_ready`` is not          |
+| start is held, a pass runs or the  | affected.                                                 |
+| histogram clear runs               |                                                           |
++------------------------------------+-----------------------------------------------------------+
+| request after the clear has ended, | Taken. ``stamp_ready`` stays low until the test ends.     |
+| before ``stamp_ready`` first rises |                                                           |
++------------------------------------+-----------------------------------------------------------+
+| request while a request is pending | Ignored. No status bit changes and the test goes on. This |
+| or the test runs                   | includes the last cycle of the test.                      |
++------------------------------------+-----------------------------------------------------------+
+| request in the first cycle after   | Taken like any other, and ``stamp_ready`` stays low       |
+| the test ends                      | without a break until the second test ends.               |
++------------------------------------+-----------------------------------------------------------+
+| MEM_TEST write with bit 0 = 0      | No effect.                                                |
++------------------------------------+-----------------------------------------------------------+
+| register write during the test     | Taken as usual. A setting or COMMIT takes effect as at    |
+|                                    | any other time, at a frame start after a commit. A write  |
+|                                    | to MEM_TEST_STATUS or MEM_TEST_FAIL has no effect.        |
++------------------------------------+-----------------------------------------------------------+
+| register read during the test      | Taken as usual. MEM_TEST_STATUS reads 0x0001 and STATUS   |
+|                                    | has bit 5 set.                                            |
++------------------------------------+-----------------------------------------------------------+
+| refused request after a passing    | MEM_TEST_STATUS goes from 0x0002 to 0x0008 and            |
+| test                               | MEM_TEST_FAIL reads 0x0000, so a refusal never reads as   |
+|                                    | a pass.                                                   |
++------------------------------------+-----------------------------------------------------------+
+| taken request after a refusal      | Bit 3 clears at the request. MEM_TEST_STATUS reads        |
+|                                    | 0x0000 while the request is pending, 0x0001 while the     |
+|                                    | test runs, then its result.                               |
++------------------------------------+-----------------------------------------------------------+
+| stamp beats against the test       | None meet. Only a beat at the edge of the request's cycle |
+|                                    | enters, and it drains before the test starts.             |
++------------------------------------+-----------------------------------------------------------+
+| frame-end pass against the test    | None meet. A frame end not yet passed refuses the         |
+|                                    | request, and no pass starts while the test runs.          |
++------------------------------------+-----------------------------------------------------------+
+| ``core_rst_n`` while a request is  | The request or test is abandoned. MEM_TEST_STATUS and     |
+| pending or the test runs           | MEM_TEST_FAIL read 0x0000, and the histogram clear        |
+|                                    | follows the release as after any core reset.              |
++------------------------------------+-----------------------------------------------------------+
+| ``link_rst_n`` while the test runs | The test runs on and its status stays. An outstanding     |
+|                                    | read gets no response, as at any time, so you read the    |
+|                                    | status again once the link is back.                       |
++------------------------------------+-----------------------------------------------------------+
+| ``test_mode`` high during a test   | The SRAM ports are off, and every bank fails              |
+|                                    | (MEM_TEST_STATUS 0xFF06).                                 |
++------------------------------------+-----------------------------------------------------------+
+| histogram contents after a test    | Every word is zero after a passing test. After a failing  |
+|                                    | test they are undefined until the next core reset. A      |
+|                                    | refused request leaves them as they were.                 |
++------------------------------------+-----------------------------------------------------------+
 
 Counters at their limits
 ~~~~~~~~~~~~~~~~~~~~~~~~

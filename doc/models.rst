@@ -53,18 +53,24 @@ operand pairs against an independent rational derivation of W, checks the
 192-entry table and runs a frame and register sequence. It prints each check
 and ends with a ``N passed, N failed`` line.
 
-====================================== ===================== ==========================
-case                                   result                exact
-====================================== ===================== ==========================
-N = 1000, 500/300/150/50 in bins 0-3   T = 40, pile-up       40.29 (bin 3 at W_SAT)
-N = 1001, same counts                  T = 36                35.78
-N = 0, 10 counts in bins 2 and 4       T = 48, pile-up       48
-dark pixel                             lifetime 0            S0 = 0, no clamp
-T = 24, ZERO_OFFSET = 1024             lifetime 0            clamp flag set
-N = 400,000, 2,000 counts, tau 4 bins  T = 87 (5.44 bins)    5.50 bins, 28 of 28 bins
-from bin 2                                                   weighted
-one count at N = 2^24 - 1              W = 4096              13 significant bits
-====================================== ===================== ==========================
++---------------------------------------+--------------------+--------------------------+
+| case                                  | result             | exact                    |
++=======================================+====================+==========================+
+| N = 1000, 500/300/150/50 in bins 0-3  | T = 40, pile-up    | 40.29 (bin 3 at W_SAT)   |
++---------------------------------------+--------------------+--------------------------+
+| N = 1001, same counts                 | T = 36             | 35.78                    |
++---------------------------------------+--------------------+--------------------------+
+| N = 0, 10 counts in bins 2 and 4      | T = 48, pile-up    | 48                       |
++---------------------------------------+--------------------+--------------------------+
+| dark pixel                            | lifetime 0         | S0 = 0, no clamp         |
++---------------------------------------+--------------------+--------------------------+
+| T = 24, ZERO_OFFSET = 1024            | lifetime 0         | clamp flag set           |
++---------------------------------------+--------------------+--------------------------+
+| N = 400,000, 2,000 counts, tau 4 bins | T = 87 (5.44 bins) | 5.50 bins, 28 of 28 bins |
+| from bin 2                            |                    | weighted                 |
++---------------------------------------+--------------------+--------------------------+
+| one count at N = 2^24 - 1             | W = 4096           | 13 significant bits      |
++---------------------------------------+--------------------+--------------------------+
 
 Table and lifetime error
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,43 +365,50 @@ Broken variants
 ``make model`` also builds each model with its ``VARIANT`` constant changed
 and requires the checker to fail with the named error.
 
-===================== ================================= ==========================================
-variant               error                             counterexample
-===================== ================================= ==========================================
-stamp flow, pass on   pass read a bank before every     A beat with both markers and two bank 0
-frame end at ingress, stamp of the frame was written    stamps opens a frame (the end is a marker
-drain of queues and                                     error); the next beat with both markers
-pipelines only                                          ends it with stamps for banks 0 and 1.
-                                                        Both sit in ingress while every queue is
-                                                        empty, so the pass reads bank 0 without
-                                                        its three stamps.
-bank pipeline,        a write lost an update of its     Bin 3 then bin 2 of word 1 on consecutive
-bin compare           word                              cycles. Bin 2 misses ``wr_q`` on a bin
-                                                        compare and takes the stale ``rd_q``, so
-                                                        its merged write puts bin 3 back to 0.
-bank pipeline, pass   engine read collided with a       Three stamps to one bin and a frame end.
-before the last       write of its word                 The pass starts while ``wr_q`` still
-``wr_q`` write                                          holds the last update and reads that word
-                                                        at the edge of its write.
-bank pipeline,        modify used a read that collided  Bin 3, bin 0, an idle cycle, then bin 2.
-no ``hist2``          with a write of its word          Bin 2 reads word 1 at the edge of bin 3's
-                                                        write, and without ``hist2`` nothing
-                                                        forwards bin 3's word to it.
-bank pipeline, no     first read of an element met the  Element 0 writes word 1 then word 0, and
-gap at an element     last write of the element before  element 1 starts on word 0 at once. Its
-start (1.1)                                             read samples word 0 at the edge where the
-                                                        write of word 0 lands.
-bank pipeline, test   test read met the write of its    Element 1 clears word 1 in one cycle and
-read one cycle after  own word on one edge              reads it in the next, at the edge where
-its clear (1.1)                                         that clear is written.
-bank pipeline, test   test read returned a forwarded    Element 1 reads word 1, whose write lands
-clears forwarded to   word                              one edge later. Two cycles after the read
-test reads (1.1)                                        the history holds that write, and the
-                                                        compare takes it in the place of ``rd_q``.
-bank pipeline, test   memory test ran with a stamp in   One stamp is granted and dequeued, and the
-starts on an empty    the pipeline                      test starts while it is in the read stage.
-queue (1.1)
-===================== ================================= ==========================================
++-----------------------+----------------------------------+--------------------------------------------+
+| variant               | error                            | counterexample                             |
++=======================+==================================+============================================+
+| stamp flow, pass on   | pass read a bank before every    | A beat with both markers and two bank 0    |
+| frame end at ingress, | stamp of the frame was written   | stamps opens a frame (the end is a marker  |
+| drain of queues and   |                                  | error); the next beat with both markers    |
+| pipelines only        |                                  | ends it with stamps for banks 0 and 1.     |
+|                       |                                  | Both sit in ingress while every queue is   |
+|                       |                                  | empty, so the pass reads bank 0 without    |
+|                       |                                  | its three stamps.                          |
++-----------------------+----------------------------------+--------------------------------------------+
+| bank pipeline,        | a write lost an update of its    | Bin 3 then bin 2 of word 1 on consecutive  |
+| bin compare           | word                             | cycles. Bin 2 misses ``wr_q`` on a bin     |
+|                       |                                  | compare and takes the stale ``rd_q``, so   |
+|                       |                                  | its merged write puts bin 3 back to 0.     |
++-----------------------+----------------------------------+--------------------------------------------+
+| bank pipeline, pass   | engine read collided with a      | Three stamps to one bin and a frame end.   |
+| before the last       | write of its word                | The pass starts while ``wr_q`` still       |
+| ``wr_q`` write        |                                  | holds the last update and reads that word  |
+|                       |                                  | at the edge of its write.                  |
++-----------------------+----------------------------------+--------------------------------------------+
+| bank pipeline,        | modify used a read that collided | Bin 3, bin 0, an idle cycle, then bin 2.   |
+| no ``hist2``          | with a write of its word         | Bin 2 reads word 1 at the edge of bin 3's  |
+|                       |                                  | write, and without ``hist2`` nothing       |
+|                       |                                  | forwards bin 3's word to it.               |
++-----------------------+----------------------------------+--------------------------------------------+
+| bank pipeline, no     | first read of an element met the | Element 0 writes word 1 then word 0, and   |
+| gap at an element     | last write of the element before | element 1 starts on word 0 at once. Its    |
+| start (1.1)           |                                  | read samples word 0 at the edge where the  |
+|                       |                                  | write of word 0 lands.                     |
++-----------------------+----------------------------------+--------------------------------------------+
+| bank pipeline, test   | test read met the write of its   | Element 1 clears word 1 in one cycle and   |
+| read one cycle after  | own word on one edge             | reads it in the next, at the edge where    |
+| its clear (1.1)       |                                  | that clear is written.                     |
++-----------------------+----------------------------------+--------------------------------------------+
+| bank pipeline, test   | test read returned a forwarded   | Element 1 reads word 1, whose write lands  |
+| clears forwarded to   | word                             | one edge later. Two cycles after the read  |
+| test reads (1.1)      |                                  | the history holds that write, and the      |
+|                       |                                  | compare takes it in the place of ``rd_q``. |
++-----------------------+----------------------------------+--------------------------------------------+
+| bank pipeline, test   | memory test ran with a stamp in  | One stamp is granted and dequeued, and the |
+| starts on an empty    | the pipeline                     | test starts while it is in the read stage. |
+| queue (1.1)           |                                  |                                            |
++-----------------------+----------------------------------+--------------------------------------------+
 
 With two threads the checker can report the other error of a variant
 first (a bin compare can also end on a garbage read), and ``make model``

@@ -410,32 +410,34 @@ blocked too, so neither side can see a stale pointer. At power-up, both
 resets must be asserted together, for the minimum length below, with both
 clocks running. A reset of one domain alone is defined only after that.
 
-================== ============================================================
-event              effect
-================== ============================================================
-``core_rst_n``     Core logic goes to its reset values: frame closed, settings
-alone              and shadow to defaults, commit cleared, queues and pipelines
-                   emptied, a running pass abandoned, frame count 0.
-                   ``stamp_ready`` is low at once. The link side sees the reset
-                   within three ``link_clk`` cycles. Then ``link_cfg_ready`` is
-                   low, ``link_out_valid`` falls at the next link edge (a word
-                   can still transfer at that edge), and the FIFO is flushed.
-                   A read that is still outstanding gets one error response
-                   (type 3, aborted bit set) from the decoder, offered after one
-                   cycle with ``link_out_valid`` low. A write that reached the
-                   handshake is lost. The decoder keeps its place in a packet.
-                   After release the banks clear for 512 cycles.
-``link_rst_n``     The decoder and the link side go to their reset values, and
-alone              ``link_out_valid`` and ``link_cfg_ready`` are low at once.
-                   An outstanding read is cancelled with no response, because
-                   the host's side of the link is reset too. The FIFO is
-                   flushed, and register responses made while the core sees
-                   the reset are dropped. A write whose request had reached the
-                   handshake may or may not take effect. The core keeps
-                   counting, and a pass that runs while the core sees the
-                   reset drops the rest of its frame.
-both               every unit to its reset values
-================== ============================================================
++----------------+---------------------------------------------------------------+
+| event          | effect                                                        |
++================+===============================================================+
+| ``core_rst_n`` | Core logic goes to its reset values: frame closed, settings   |
+| alone          | and shadow to defaults, commit cleared, queues and pipelines  |
+|                | emptied, a running pass abandoned, frame count 0.             |
+|                | ``stamp_ready`` is low at once. The link side sees the reset  |
+|                | within three ``link_clk`` cycles. Then ``link_cfg_ready`` is  |
+|                | low, ``link_out_valid`` falls at the next link edge (a word   |
+|                | can still transfer at that edge), and the FIFO is flushed.    |
+|                | A read that is still outstanding gets one error response      |
+|                | (type 3, aborted bit set) from the decoder, offered after one |
+|                | cycle with ``link_out_valid`` low. A write that reached the   |
+|                | handshake is lost. The decoder keeps its place in a packet.   |
+|                | After release the banks clear for 512 cycles.                 |
++----------------+---------------------------------------------------------------+
+| ``link_rst_n`` | The decoder and the link side go to their reset values, and   |
+| alone          | ``link_out_valid`` and ``link_cfg_ready`` are low at once.    |
+|                | An outstanding read is cancelled with no response, because    |
+|                | the host's side of the link is reset too. The FIFO is         |
+|                | flushed, and register responses made while the core sees      |
+|                | the reset are dropped. A write whose request had reached the  |
+|                | handshake may or may not take effect. The core keeps          |
+|                | counting, and a pass that runs while the core sees the        |
+|                | reset drops the rest of its frame.                            |
++----------------+---------------------------------------------------------------+
+| both           | every unit to its reset values                                |
++----------------+---------------------------------------------------------------+
 
 The release of ``link_rst_n`` passes two ``link_clk`` edges in
 ``reset_sync``, and the core's reset state then crosses into the link
@@ -673,17 +675,18 @@ Resets and results
 
 Release 1.1 and later.
 
-=================== ===========================================================
-event               effect on the memory test
-=================== ===========================================================
-``core_rst_n``      The test or the pending request is abandoned, and
-                    MEM_TEST_STATUS and MEM_TEST_FAIL read 0. The clear after
-                    reset then writes zero to every word.
-``link_rst_n``      The test runs on, and its status stays. You can read it
-alone               once the link is back. A request whose write had reached
-                    the handshake at the reset may or may not take effect, as
-                    for any write.
-=================== ===========================================================
++----------------+-----------------------------------------------------------+
+| event          | effect on the memory test                                 |
++================+===========================================================+
+| ``core_rst_n`` | The test or the pending request is abandoned, and         |
+|                | MEM_TEST_STATUS and MEM_TEST_FAIL read 0. The clear after |
+|                | reset then writes zero to every word.                     |
++----------------+-----------------------------------------------------------+
+| ``link_rst_n`` | The test runs on, and its status stays. You can read it   |
+| alone          | once the link is back. A request whose write had reached  |
+|                | the handshake at the reset may or may not take effect, as |
+|                | for any write.                                            |
++----------------+-----------------------------------------------------------+
 
 A passing test leaves every histogram word zero, as after the clear after
 reset, so a frame can follow at once. After a failing test the histogram
@@ -963,19 +966,22 @@ Pass length
 With ``link_out_ready`` high and no register reads, ``stamp_ready`` is low
 after a frame-end beat for the drain, the pass and one cycle:
 
-======================================================= =====================
-part                                                    cycles
-======================================================= =====================
-drain: four beats of 8 stamps for one bank behind a     at most
-full queue, one dequeue a cycle, then three pipeline    32 + ``QUEUE_DEPTH``
-cycles                                                  + 3
-bins: 256 pixels x 32                                   8,192
-engine latency: read, running count, normalization,     49
-14 quotient stages, table, weight, sums, last pixel's
-division, result and status words
-total, frame-end beat to ``stamp_ready`` high           at most
-                                                        8,276 + ``QUEUE_DEPTH``
-======================================================= =====================
++-------------------------------------------------------+-------------------------+
+| part                                                  | cycles                  |
++=======================================================+=========================+
+| drain: four beats of 8 stamps for one bank behind a   | at most                 |
+| full queue, one dequeue a cycle, then three pipeline  | 32 + ``QUEUE_DEPTH``    |
+| cycles                                                | + 3                     |
++-------------------------------------------------------+-------------------------+
+| bins: 256 pixels x 32                                 | 8,192                   |
++-------------------------------------------------------+-------------------------+
+| engine latency: read, running count, normalization,   | 49                      |
+| 14 quotient stages, table, weight, sums, last pixel's |                         |
+| division, result and status words                     |                         |
++-------------------------------------------------------+-------------------------+
+| total, frame-end beat to ``stamp_ready`` high         | at most                 |
+|                                                       | 8,276 + ``QUEUE_DEPTH`` |
++-------------------------------------------------------+-------------------------+
 
 This gives 8,280, 8,284 and 8,292 cycles at depths 4, 8 and 16, against the
 limit of 8,400.

@@ -116,32 +116,41 @@ with the same fault, which agrees with the reference model's table
 port: ``stamp_ready`` is low for exactly 6,153 core cycles for a request
 to an idle block.
 
-========================================== ==================================================
-case                                       checked
-========================================== ==================================================
-whole test with the plusarg fault          status 0x2006, MEM_TEST_FAIL 0x1A2D, 6,153 cycles;
-                                           a request after the mismatch and one in the last
-                                           running cycle are ignored; a link reset of the
-                                           minimum length in mid-test leaves the test running
-clean memory after same-word traffic (M3)  0x0002, read in the first cycle after the test, a
-                                           request while running ignored, the next frame
-                                           bit-exact (histograms cleared)
-request in the first cycle after a test    taken, the next test starts
-refusals at once (M1)                      frame open, frame end waiting, pass running, start
-                                           held, frame opened by a held start, reset clear
-                                           running: 0x0008 each
-frame-end beat in the request's cycle (M1) refused in step 2, frame bit-exact, no pass under
-                                           the test
-frame-start beat 2, 1 and 0 cycles before  refused at once, in step 2 and in step 2 with the
-the request and 1 after (M1)               frame bit-exact; one after: the test runs
-refusal after a pass, taken request after  0x0008, not 0x0002 or 0x000A; bit 3 clear while
-a refusal (M2)                             the next test runs
-each fault kind                            bank, word and step as the reference, then a core
-                                           reset of the minimum length clears the status
-faults at word 0 and word 511 (M4)         found by elements 1 and 2 at word 0 and by element
-                                           3 at word 511, after its gap cycle
-two banks failing                          lowest bank of the first failing compare recorded
-========================================== ==================================================
++--------------------------------------------+----------------------------------------------------+
+| case                                       | checked                                            |
++============================================+====================================================+
+| whole test with the plusarg fault          | status 0x2006, MEM_TEST_FAIL 0x1A2D, 6,153 cycles; |
+|                                            | a request after the mismatch and one in the last   |
+|                                            | running cycle are ignored; a link reset of the     |
+|                                            | minimum length in mid-test leaves the test running |
++--------------------------------------------+----------------------------------------------------+
+| clean memory after same-word traffic (M3)  | 0x0002, read in the first cycle after the test, a  |
+|                                            | request while running ignored, the next frame      |
+|                                            | bit-exact (histograms cleared)                     |
++--------------------------------------------+----------------------------------------------------+
+| request in the first cycle after a test    | taken, the next test starts                        |
++--------------------------------------------+----------------------------------------------------+
+| refusals at once (M1)                      | frame open, frame end waiting, pass running, start |
+|                                            | held, frame opened by a held start, reset clear    |
+|                                            | running: 0x0008 each                               |
++--------------------------------------------+----------------------------------------------------+
+| frame-end beat in the request's cycle (M1) | refused in step 2, frame bit-exact, no pass under  |
+|                                            | the test                                           |
++--------------------------------------------+----------------------------------------------------+
+| frame-start beat 2, 1 and 0 cycles before  | refused at once, in step 2 and in step 2 with the  |
+| the request and 1 after (M1)               | frame bit-exact; one after: the test runs          |
++--------------------------------------------+----------------------------------------------------+
+| refusal after a pass, taken request after  | 0x0008, not 0x0002 or 0x000A; bit 3 clear while    |
+| a refusal (M2)                             | the next test runs                                 |
++--------------------------------------------+----------------------------------------------------+
+| each fault kind                            | bank, word and step as the reference, then a core  |
+|                                            | reset of the minimum length clears the status      |
++--------------------------------------------+----------------------------------------------------+
+| faults at word 0 and word 511 (M4)         | found by elements 1 and 2 at word 0 and by element |
+|                                            | 3 at word 511, after its gap cycle                 |
++--------------------------------------------+----------------------------------------------------+
+| two banks failing                          | lowest bank of the first failing compare recorded  |
++--------------------------------------------+----------------------------------------------------+
 
 A request while a test is pending cannot be made from the ports: the
 pending step lasts about ten cycles, and a second write through the link
@@ -190,37 +199,39 @@ over the first four link edges after a link reset, as the specification's
 Resets section states. These mutants survive, and no port sequence that the
 specification allows shows them:
 
-================================================ ==========================================
-mutant                                           why no port shows it
-================================================ ==========================================
-``u_ingress.discard_added`` never reset          The framed stage is held empty during a
-                                                 reset, so the register loads zero at the
-                                                 first clock edge of the reset while the
-                                                 discard counter stays in reset. Every reset
-                                                 of the specification's minimum length, with
-                                                 the clock running, clears it.
-``write_stamp`` stuck at 1 in one bank           ``hist1`` and ``hist2`` then also take clear
-                                                 writes and the held contents of ``wr_q``.
-                                                 Each is the newest write of its word, so a
-                                                 forwarded word always equals the memory's.
-                                                 They differ only for a stamp read within
-                                                 three cycles of a clear of its word, and no
-                                                 stamp comes that close to a clear: the
-                                                 first stamp after a reset is read at least
-                                                 five cycles after the last clear write, and
-                                                 stamps are held off until the pass ends.
-round-robin pointer of one arbiter not stepping  Each cycle's grant count and the release of
-(its clock enable stuck at 0, or its update       the held beat depend only on the number of
-stuck at 0)                                      requests and the free slots, so only the
-                                                 choice of lanes changes. The same number of
-                                                 updates reach the bins in every cycle, and
-                                                 the histograms, counters and port timing stay
-                                                 the same. ``make crossbar-order`` catches
-                                                 both: its self-test plants the first in every
-                                                 arbiter and all eleven runs fail, and a copy
-                                                 with the second in every arbiter failed eight
-                                                 of the eleven runs.
-================================================ ==========================================
++-------------------------------------------------+-----------------------------------------------+
+| mutant                                          | why no port shows it                          |
++=================================================+===============================================+
+| ``u_ingress.discard_added`` never reset         | The framed stage is held empty during a       |
+|                                                 | reset, so the register loads zero at the      |
+|                                                 | first clock edge of the reset while the       |
+|                                                 | discard counter stays in reset. Every reset   |
+|                                                 | of the specification's minimum length, with   |
+|                                                 | the clock running, clears it.                 |
++-------------------------------------------------+-----------------------------------------------+
+| ``write_stamp`` stuck at 1 in one bank          | ``hist1`` and ``hist2`` then also take clear  |
+|                                                 | writes and the held contents of ``wr_q``.     |
+|                                                 | Each is the newest write of its word, so a    |
+|                                                 | forwarded word always equals the memory's.    |
+|                                                 | They differ only for a stamp read within      |
+|                                                 | three cycles of a clear of its word, and no   |
+|                                                 | stamp comes that close to a clear: the        |
+|                                                 | first stamp after a reset is read at least    |
+|                                                 | five cycles after the last clear write, and   |
+|                                                 | stamps are held off until the pass ends.      |
++-------------------------------------------------+-----------------------------------------------+
+| round-robin pointer of one arbiter not stepping | Each cycle's grant count and the release of   |
+| (its clock enable stuck at 0, or its update     | the held beat depend only on the number of    |
+| stuck at 0)                                     | requests and the free slots, so only the      |
+|                                                 | choice of lanes changes. The same number of   |
+|                                                 | updates reach the bins in every cycle, and    |
+|                                                 | the histograms, counters and port timing stay |
+|                                                 | the same. ``make crossbar-order`` catches     |
+|                                                 | both: its self-test plants the first in every |
+|                                                 | arbiter and all eleven runs fail, and a copy  |
+|                                                 | with the second in every arbiter failed eight |
+|                                                 | of the eleven runs.                           |
++-------------------------------------------------+-----------------------------------------------+
 
 Project checks
 --------------

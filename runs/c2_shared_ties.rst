@@ -35,18 +35,24 @@ neighbouring pins share a net, which is why s3 was clean.
 The fix keeps two pins of a group at least 2 um apart (``SRAM_TIE_GAP``).
 Run c3 signs the layout off with it.
 
-============================================== ============ ============
-figure                                         c1           c2
-============================================== ============ ============
-placed cells (fill, decap, diode aside)        35,480       33,599
-tie cells placed                               2,660        932
-tie nets to SRAM pins                          2,048        320
-tie wire to SRAM pins (um)                     17,807       12,078
-wire in a 20 um band beside the 8 pin edges    161,378      156,031
-(um, all nets)
-global route overflow / router violations      0 / 0        0 / 0
-kit DRC (sign-off)                             not run      6 (M2.b)
-============================================== ============ ============
++---------------------------------------------+---------+----------+
+| figure                                      | c1      | c2       |
++=============================================+=========+==========+
+| placed cells (fill, decap, diode aside)     | 35,480  | 33,599   |
++---------------------------------------------+---------+----------+
+| tie cells placed                            | 2,660   | 932      |
++---------------------------------------------+---------+----------+
+| tie nets to SRAM pins                       | 2,048   | 320      |
++---------------------------------------------+---------+----------+
+| tie wire to SRAM pins (um)                  | 17,807  | 12,078   |
++---------------------------------------------+---------+----------+
+| wire in a 20 um band beside the 8 pin edges | 161,378 | 156,031  |
+| (um, all nets)                              |         |          |
++---------------------------------------------+---------+----------+
+| global route overflow / router violations   | 0 / 0   | 0 / 0    |
++---------------------------------------------+---------+----------+
+| kit DRC (sign-off)                          | not run | 6 (M2.b) |
++---------------------------------------------+---------+----------+
 
 The c1 column is run c1's layout: s3's tie scheme with the new trunk rule.
 ``scripts/tie_wire.py`` measured the tie and band figures on each routed

@@ -19,18 +19,22 @@ Steps that decided the script
 Each step was a clock tree stage from the same placement (about 10 s) and
 was judged on its tree report and the read slack per bank.
 
-============================================== ============== ======= ==========
-step                                           lead (ns)      skew    read (ns)
-============================================== ============== ======= ==========
-SRAM pins on the parent net of the leaf that   0.134 to 0.307 0.314   -0.033
-drives most ``rd_q`` flops
-new ``rd_q`` leaves on that parent net         0.270 to 0.546 0.650   not timed
-own branch, leaves grouped by x                0.274 to 0.517 0.555   not timed
-own branch, leaves along the pin edge, SRAM    0.275 to 0.296 0.324   +0.230
-pins on the branch (commit 77014f8)
-SRAM pins on a leaf of their own beside the    0.265 to 0.281 0.310   +0.214
-branch, one branch a pair (commit 960e6b3)
-============================================== ============== ======= ==========
++----------------------------------------------+----------------+-------+-----------+
+| step                                         | lead (ns)      | skew  | read (ns) |
++==============================================+================+=======+===========+
+| SRAM pins on the parent net of the leaf that | 0.134 to 0.307 | 0.314 | -0.033    |
+| drives most ``rd_q`` flops                   |                |       |           |
++----------------------------------------------+----------------+-------+-----------+
+| new ``rd_q`` leaves on that parent net       | 0.270 to 0.546 | 0.650 | not timed |
++----------------------------------------------+----------------+-------+-----------+
+| own branch, leaves grouped by x              | 0.274 to 0.517 | 0.555 | not timed |
++----------------------------------------------+----------------+-------+-----------+
+| own branch, leaves along the pin edge, SRAM  | 0.275 to 0.296 | 0.324 | +0.230    |
+| pins on the branch (commit 77014f8)          |                |       |           |
++----------------------------------------------+----------------+-------+-----------+
+| SRAM pins on a leaf of their own beside the  | 0.265 to 0.281 | 0.310 | +0.214    |
+| branch, one branch a pair (commit 960e6b3)   |                |       |           |
++----------------------------------------------+----------------+-------+-----------+
 
 * The bank's ``rd_q`` flops were spread over five to eight leaf buffers
   under two to four parent nets, so hanging the SRAM pins on one parent
@@ -69,16 +73,16 @@ estimate, for the signed-off version (commit 960e6b3): with the tree before
 its repair, on the global routes before their repair, and at sign-off
 (run s6, ``make grade-path-groups``):
 
-=============================== ========== ===================== ===================== ==========
+=============================== ========== ====================== ====================== ==========
 path group                      estimate   g1 tree / global route g2 tree / global route sign-off
-=============================== ========== ===================== ===================== ==========
-SRAM read into ``rd_q``         -0.276     -0.167 / -0.230       +0.175 / +0.215       +0.190
-forwarding loop                 +0.300     +0.888 / +0.759       +0.953 / +0.820       +1.172
-crossbar grant to queue entry   +0.830     +0.715 / +0.721       +0.715 / +0.605       +0.929
-pipelined divider               +0.298     +0.280 / +0.309       +0.280 / +0.296       +0.535
-sequential divider              +0.101     +0.571 / +0.516       +0.571 / +0.434       +0.788
-into the SRAM inputs            not given  +2.522 / +3.014       +2.403 / +2.261       not split
-=============================== ========== ===================== ===================== ==========
+=============================== ========== ====================== ====================== ==========
+SRAM read into ``rd_q``         -0.276     -0.167 / -0.230        +0.175 / +0.215        +0.190
+forwarding loop                 +0.300     +0.888 / +0.759        +0.953 / +0.820        +1.172
+crossbar grant to queue entry   +0.830     +0.715 / +0.721        +0.715 / +0.605        +0.929
+pipelined divider               +0.298     +0.280 / +0.309        +0.280 / +0.296        +0.535
+sequential divider              +0.101     +0.571 / +0.516        +0.571 / +0.434        +0.788
+into the SRAM inputs            not given  +2.522 / +3.014        +2.403 / +2.261        not split
+=============================== ========== ====================== ====================== ==========
 
 .. code-block:: text
 

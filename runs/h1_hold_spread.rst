@@ -37,14 +37,17 @@ Of the 801 endpoints under the 0.1 ns margin at the fast corner in s8,
 519 are not under it in a19. All 519 are within 0.3 ns in a19, so each
 pairs with its own endpoint there. Means over the 519:
 
-===================== ======= ======= ========
-                      a19     s8      change
-===================== ======= ======= ========
-hold slack (ns)       +0.132  +0.076  -0.055
-launch clock (ns)     0.624   0.677   +0.053
-capture clock (ns)    0.793   0.886   +0.093
-data path delay (ns)  0.195   0.194   -0.001
-===================== ======= ======= ========
++----------------------+--------+--------+--------+
+|                      | a19    | s8     | change |
++======================+========+========+========+
+| hold slack (ns)      | +0.132 | +0.076 | -0.055 |
++----------------------+--------+--------+--------+
+| launch clock (ns)    | 0.624  | 0.677  | +0.053 |
++----------------------+--------+--------+--------+
+| capture clock (ns)   | 0.793  | 0.886  | +0.093 |
++----------------------+--------+--------+--------+
+| data path delay (ns) | 0.195  | 0.194  | -0.001 |
++----------------------+--------+--------+--------+
 
 The data paths are the same to the picosecond, and the start and end
 points stand as far apart (69 um in both). The skew between launch and
@@ -59,15 +62,19 @@ with the capture clock 0.111 ns later.
 At the clock gates (least arrival over the corners, which is the fast
 corner's):
 
-================================= ======= ======= ========
-                                  a19     s8      change
-================================= ======= ======= ========
-clock gate's input (ns)           0.455   0.551   +0.096
-clock gate's output (ns)          0.517   0.614   +0.098
-its registers, mean (ns)          0.649   0.714   +0.066
-spread of the gates' means, sd    0.060   0.072   +0.012
-gated registers after ungated     -0.004  +0.018  +0.022
-================================= ======= ======= ========
++--------------------------------+--------+--------+--------+
+|                                | a19    | s8     | change |
++================================+========+========+========+
+| clock gate's input (ns)        | 0.455  | 0.551  | +0.096 |
++--------------------------------+--------+--------+--------+
+| clock gate's output (ns)       | 0.517  | 0.614  | +0.098 |
++--------------------------------+--------+--------+--------+
+| its registers, mean (ns)       | 0.649  | 0.714  | +0.066 |
++--------------------------------+--------+--------+--------+
+| spread of the gates' means, sd | 0.060  | 0.072  | +0.012 |
++--------------------------------+--------+--------+--------+
+| gated registers after ungated  | -0.004 | +0.018 | +0.022 |
++--------------------------------+--------+--------+--------+
 
 The clock gates stand within 11 um of their a19 places (median), yet the
 clock reaches them 0.096 ns later, and the spread between gate branches,
@@ -110,18 +117,25 @@ Layout h1 is s8 with the tree builder held to buffers
 rebuilt s8's to the same files; the tree builder then built 1,163 buffers
 in 8 levels at 1.265 to 1.676 ns, and the global routes padded 347 paths:
 
-=========================== =========== =========== ===========
-                            a19         s8          h1
-=========================== =========== =========== ===========
-hold cells, global routes   292         669         347
-hold and delay cells        870         1,224       864
-placed cells                33,353      33,395      32,927
-cell area (um2)             615,722     617,228     613,233
-ECO setup (ns)              +0.189      +0.179      +0.172
-ECO fast-corner hold (ns)   +0.074      +0.073      +0.064
-final slow skew (ns)        0.523       0.540       0.672
-largest SRAM lead (ns)      0.383       0.376       0.470
-=========================== =========== =========== ===========
++---------------------------+---------+---------+---------+
+|                           | a19     | s8      | h1      |
++===========================+=========+=========+=========+
+| hold cells, global routes | 292     | 669     | 347     |
++---------------------------+---------+---------+---------+
+| hold and delay cells      | 870     | 1,224   | 864     |
++---------------------------+---------+---------+---------+
+| placed cells              | 33,353  | 33,395  | 32,927  |
++---------------------------+---------+---------+---------+
+| cell area (um2)           | 615,722 | 617,228 | 613,233 |
++---------------------------+---------+---------+---------+
+| ECO setup (ns)            | +0.189  | +0.179  | +0.172  |
++---------------------------+---------+---------+---------+
+| ECO fast-corner hold (ns) | +0.074  | +0.073  | +0.064  |
++---------------------------+---------+---------+---------+
+| final slow skew (ns)      | 0.523   | 0.540   | 0.672   |
++---------------------------+---------+---------+---------+
+| largest SRAM lead (ns)    | 0.383   | 0.376   | 0.470   |
++---------------------------+---------+---------+---------+
 
 The fix takes 360 hold cells and 3,995 um2 off s8 and meets the project's
 33,000-cell target, so the tree builder's pick accounts for the spread.
